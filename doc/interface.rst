@@ -1,0 +1,212 @@
+Dhole-DCE interface
+===================
+
+This is what is seen at the ports and registers of Dhole-DCE and of its two
+partitions. The function behind them is in the Dhole-DCE specification. All
+buses are little-endian, and signed values are two's complement. Every port
+of the core domain is sampled and driven on the rising edge of core_clk, and
+every ring port on the rising edge of ring_clk.
+
+Top ports (dce)
+---------------
+
+================= ===== ====== ========= ===========================================
+port              dir   width  clock     meaning
+================= ===== ====== ========= ===========================================
+core_clk          in    1                core clock, 943 ps
+core_rst_n        in    1      async     core reset, active low
+raster_valid      in    1      core_clk  a beat is offered
+raster_ready      out   1      core_clk  the beat is taken when both are high
+raster_data       in    128    core_clk  pixel of raster column 16j + q at [8q+7:8q]
+raster_tile       in    8      core_clk  tile tag
+raster_row        in    6      core_clk  row tag, the beat's raster row v
+blank_valid       out   1      core_clk  an exposure row is sent
+blank_data        out   512    core_clk  on-time of position k at [8k+7:8k]
+ring_clk          in    1                ring clock, 10 ns
+ring_rst_n        in    1      async     ring reset, active low
+ring_in_valid     in    1      ring_clk  a frame byte arrives
+ring_in_data      in    8      ring_clk  frame byte
+ring_out_valid    out   1      ring_clk  a frame byte leaves
+ring_out_data     out   8      ring_clk  frame byte
+scan_en           in    1                shift when high; 0 in func
+scan_in           in    5      per chain chains 0 to 3 on core_clk, 4 on ring_clk
+scan_out          out   5      per chain as scan_in
+================= ===== ====== ========= ===========================================
+
+``raster_ready`` does not depend on ``raster_valid`` in the same cycle. A
+source may hold a beat offered for any number of cycles. ``blank_valid`` can
+not be stalled. ``blank_data`` is 0 in a cycle without ``blank_valid``.
+
+In the SDC every input is driven by BUFx4_ASAP7_75t_R (the same at the
+partitions' ports in their own sign-off, and none when their timing views are
+written), and every output drives 10 fF at the top and 5 fF at a partition.
+
+X partition ports (dce_x)
+-------------------------
+
+================= ===== ====== =====================================================
+port              dir   width  meaning
+================= ===== ====== =====================================================
+core_clk          in    1      gated core clock from the top
+core_rst_n        in    1      synchronous core reset from the top's reset stages
+raster_valid      in    1      as at the top
+raster_ready      out   1      as at the top (registered here)
+raster_data       in    128    as at the top
+raster_tile       in    8      as at the top
+raster_row        in    6      as at the top
+share_valid       out   1      a row of shares is sent
+share_first       out   1      this pass is the row's first in time
+share_last        out   1      this pass is the row's last in time
+share_row         out   6      exposure row u
+share_parity      out   1      tile parity of the window
+share_beam_row    out   6      beamlet row b = (u + 16p) mod 64
+share_dose        out   448    share of position k at [7k+6:7k]
+cfg_enable        in    1      ENABLE
+cfg_stagger       in    3      S - 1, static while the engine runs
+cfg_busy          out   1      a window is active or a row is in X's pipeline
+cfg_discard       out   1      one cycle for each discarded beat
+cfg_discard_count out   16     discarded beats, saturating
+scan_en           in    1      shift
+scan_in           in    4      chain inputs
+scan_out          out   4      chain outputs
+================= ===== ====== =====================================================
+
+Lane partition ports (dce_lane)
+-------------------------------
+
+N is SPILL_REACH. Slot j (1 to N) of a spill bus is bits [10j-1:10j-10].
+
+================= ===== ====== =====================================================
+port              dir   width  meaning
+================= ===== ====== =====================================================
+core_clk          in    1      gated core clock from the top
+core_rst_n        in    1      synchronous core reset from the top's reset stages
+share_valid       in    1      as from X, one register stage later
+share_first       in    1
+share_last        in    1
+share_row         in    6
+share_parity      in    1
+share_beam_row    in    6
+share_dose        in    112    share of local position j at [7j+6:7j]
+ontime_valid      out   1      an exposure row's on-times
+ontime_data       out   144    on-time of local position j at [9j+8:9j], 0 to 511
+spill_west_out    out   10N    slot j: shares for position 16L - j
+spill_east_out    out   10N    slot j: shares for position 16L + 15 + j
+spill_west_in     in    10N    slot j: shares for local position j - 1
+spill_east_in     in    10N    slot j: shares for local position 16 - j
+cfg_status_req    in    1      one cycle: start a status access
+cfg_status_write  in    1      1 write, 0 read
+cfg_status_fill   in    1      with write: write the entry to all 16 positions of row b
+cfg_status_addr   in    6      beamlet row b
+cfg_status_pos    in    4      local position j
+cfg_status_wdata  in    16     entry to write
+cfg_status_rdata  out   16     entry read, valid 6 cycles after the request
+cfg_busy          out   1      a row is in the lane's pipeline
+cfg_dropped       out   32     dropped-dose counter, signed, wrapping
+scan_en           in    1
+scan_in           in    4
+scan_out          out   4
+================= ===== ====== =====================================================
+
+A spill bus is 0 in every cycle that carries no row. Lanes run in lockstep:
+the slots on a bus belong to the row that the receiving lane has at c3 in the
+same cycle. A status access is taken only while the engine is idle. A write
+reads the word, replaces the entry and writes the word back. A fill writes
+the word without reading it. The read data of a write is that of the entry
+before the write. A new request may follow 6 cycles after the last.
+
+Latencies
+---------
+
+============================================== =========
+from, to                                       cycles
+============================================== =========
+share_valid at X's port to share_valid at lane 1 (the top's share stage)
+share_valid at a lane port to ontime_valid     11
+ontime_valid to blank_valid                    1
+============================================== =========
+
+Ring frames
+-----------
+
+A frame is four bytes on consecutive cycles with ``ring_*_valid`` high. A
+cycle with valid low ends a frame, and a frame cut short is dropped.
+
+====== ========================================================================
+byte   content
+====== ========================================================================
+0      header: [7:6] kind (1 write, 2 read, 3 response, 0 reserved), [5:0] hops
+1      register address
+2      data: write data, or read data in a response
+3      status: 0 in a request; in a response [0] done, [1] error
+====== ========================================================================
+
+A node takes a request whose hop count is 0. It forwards every other frame,
+a request with its hop count less one, after a fixed delay of 5 ring cycles.
+A response, or a kind-0 frame, is forwarded unchanged. The node answers a
+request it takes with a response frame of the same address, once the register
+access is done. The response leaves only when the next four output cycles are
+free of forwarded bytes, so it never cuts into a frame. A request that
+arrives while this node's previous access is still open is dropped, with no
+response. The controller is expected to wait for each
+response before it sends the next request to this node.
+
+Registers
+---------
+
+Reads of write-only or unused addresses return 0 with the error flag. Writes
+to read-only or unused addresses change nothing and carry the error flag.
+
+====== ============== ==== ===========================================================
+addr   name           acc  content
+====== ============== ==== ===========================================================
+0x00   ID             R    0xDC
+0x01   CTRL           RW   [0] ENABLE
+0x02   STAGGER        RW   [2:0] S - 1; written only while idle
+0x03   STATE          R    [0] IDLE, [1] WINDOW_ACTIVE
+0x04   ERROR          RW1C [0] TAG, [1] REFUSED, [2] CLAMP
+0x05   SNAPSHOT       W    any value: copy every counter to its shadow at once
+0x08   DISCARD        R    discarded beats [7:0], [15:8] at 0x09 (shadow)
+0x0C   EDGE_LOSS      R    edge loss [7:0] to [31:24] at 0x0C to 0x0F (shadow)
+0x10   CLAMPS         R    clamp events [7:0], [15:8] at 0x11 (shadow)
+0x20   DROPPED        R    lane L's dropped dose, bytes at 0x20 + 4L to 0x23 + 4L (shadow)
+0x30   STATUS_ROW     RW   [5:0] beamlet row b of the status access
+0x31   STATUS_POS     RW   [5:0] position k; lane k[5:4], local position k[3:0]
+0x32   STATUS_LO      RW   entry [7:0] (w)
+0x33   STATUS_HI      RW   entry [15:8] ({state, trim})
+0x34   STATUS_CMD     W    1: write STATUS_HI:LO to (b, k); 2: read (b, k) into STATUS_HI:LO;
+                           3: write it to every position of row b; 4: write it to every
+                           position of every row; other values are refused; only while idle
+====== ============== ==== ===========================================================
+
+Every register is cleared by the core reset. A refused access changes no
+register but ERROR.REFUSED.
+
+Where requests meet
+-------------------
+
+=================================================== =====================================================
+case                                                outcome
+=================================================== =====================================================
+ring access and a window's status reads              status accesses are refused unless idle; other
+                                                    registers never touch the status RAM
+STAGGER or STATUS_CMD written while not idle         refused: error flag, ERROR.REFUSED, no change
+ENABLE cleared mid-window                            the window finishes; no new window starts; the input
+                                                    takes no beat
+ENABLE set while a tile waits                        the window starts once ENABLE reaches X, at most 3
+                                                    cycles later
+read and write of one bank address in one cycle      never happens; a model that sees it stops the run
+read and write of one residual address in one cycle  never happens; as above
+unexpected beat that is a tile start                 the open tile is abandoned and the beat starts a tile
+unexpected beat that is not a tile start             discarded, counted, ERROR.TAG; discard until a start
+core reset at any cycle of a ring access             the access completes once, with the error flag if the
+                                                    reset met it; registers are cleared
+ring reset at any cycle of a ring access             the access is done at most once; its response is lost
+both resets together                                 every register cleared; the handshake idle once both
+                                                    clocks run
+first cycle after the core reset ends                raster_ready still low; ring accesses are performed
+                                                    once the reset stages have passed
+first cycle after the ring reset ends                the ring node takes frames
+SNAPSHOT in the cycle a counter increments           the shadow holds the value before the increment
+ERROR bit set and cleared in one cycle               set wins
+=================================================== =====================================================
