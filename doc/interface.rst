@@ -34,7 +34,9 @@ scan_out          out   5      per chain as scan_in
 ================= ===== ====== ========= ===========================================
 
 ``raster_ready`` does not depend on ``raster_valid`` in the same cycle. A
-source may hold a beat offered for any number of cycles. ``blank_valid`` can
+source may hold a beat offered for any number of cycles. ``raster_ready``
+falls 5 core_clk cycles after ``core_rst_n`` falls, when the reset reaches X,
+and beats taken before that are lost with the open tile. ``blank_valid`` can
 not be stalled. ``blank_data`` is 0 in a cycle without ``blank_valid``.
 
 In the SDC every input is driven by BUFx4_ASAP7_75t_R (the same at the
@@ -108,7 +110,8 @@ scan_in           in    4
 scan_out          out   4
 ================= ===== ====== =====================================================
 
-A spill bus is 0 in every cycle that carries no row. Lanes run in lockstep:
+Every ``share_*`` output of X and every spill bus of a lane is 0 in a cycle
+that carries no row. Lanes run in lockstep:
 the slots on a bus belong to the row that the receiving lane has at c3 in the
 same cycle. A status access is taken only while the engine is idle. A write
 reads the word, replaces the entry and writes the word back. A fill writes
@@ -118,13 +121,25 @@ before the write. A new request may follow 6 cycles after the last.
 Latencies
 ---------
 
-============================================== =========
-from, to                                       cycles
-============================================== =========
-share_valid at X's port to share_valid at lane 1 (the top's share stage)
-share_valid at a lane port to ontime_valid     11
-ontime_valid to blank_valid                    1
-============================================== =========
+===================================================== =========
+from, to                                              cycles
+===================================================== =========
+beat taken to its bank write                          2
+last beat of a tile taken to its window's start       2
+window start to the first share_valid at X's port     5
+share_valid at X's port to share_valid at a lane      1 (the top's share stage)
+share_valid at a lane port to ontime_valid            11
+ontime_valid to blank_valid                           1
+cfg_enable at X's port to a window, a tile waiting   2
+===================================================== =========
+
+``blank_valid`` is lane 0's ``ontime_valid`` registered. Lanes run in lockstep.
+
+In ring cycles, a frame whose header arrives in cycle t is forwarded from
+cycle t+5, and the response to a plain register access leaves from cycle
+t+9. A status command 1 to 3 answers at t+10, and a fill of every row (command
+4) at about t+63. The core executes a register access in one cycle, a status
+access in 9 cycles, and a fill of every row in 9 cycles a row.
 
 Ring frames
 -----------
@@ -140,6 +155,10 @@ byte   content
 2      data: write data, or read data in a response
 3      status: 0 in a request; in a response [0] done, [1] error
 ====== ========================================================================
+
+In a response, byte 2 carries the read data of a read, echoes the written
+value of a write, and is 0 with the error flag. Byte 3 of a response is
+always done, with bit 1 set on error. Its hop count is 0.
 
 A node takes a request whose hop count is 0. It forwards every other frame,
 a request with its hop count less one, after a fixed delay of 5 ring cycles.
@@ -180,7 +199,11 @@ addr   name           acc  content
 ====== ============== ==== ===========================================================
 
 Every register is cleared by the core reset. A refused access changes no
-register but ERROR.REFUSED.
+register but ERROR.REFUSED. An access that meets the core reset gets the
+error flag and sets nothing. STAGGER and the status registers can be read at
+any time. WINDOW_ACTIVE is X's ``cfg_busy``. CLAMPS counts clamped on-times,
+up to 64 a row. ERROR.TAG is set by every discarded beat, and ERROR.CLAMP by
+every clamp event.
 
 Where requests meet
 -------------------
@@ -193,8 +216,8 @@ ring access and a window's status reads              status accesses are refused
 STAGGER or STATUS_CMD written while not idle         refused: error flag, ERROR.REFUSED, no change
 ENABLE cleared mid-window                            the window finishes; no new window starts; the input
                                                     takes no beat
-ENABLE set while a tile waits                        the window starts once ENABLE reaches X, at most 3
-                                                    cycles later
+ENABLE set while a tile waits                        the window starts 2 cycles after cfg_enable reaches
+                                                    X's port
 read and write of one bank address in one cycle      never happens; a model that sees it stops the run
 read and write of one residual address in one cycle  never happens; as above
 unexpected beat that is a tile start                 the open tile is abandoned and the beat starts a tile
