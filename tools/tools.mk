@@ -14,7 +14,7 @@ EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE_TOOL) --version 2>/dev/null | head 
 
 # ROUTER
 # The layout flow runs its OpenROAD scripts on this executable.
-ROUTER_EXE := $(shell command -v $(ROUTER_TOOL))
+ROUTER_EXE := $(shell sh -c 'command -v $(ROUTER_TOOL)')
 
 # SYNTHESIS
 # $(call synthesize,top,output folder,sdc,black boxes,extra liberty,reset ports,sources)
