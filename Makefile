@@ -1,0 +1,114 @@
+BUILD := build
+PARTITIONS := dce_lane dce_x
+LEVELS := $(PARTITIONS) dce
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: lint model-test bench signoff FORCE
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+
+# DESIGN FILES
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(value if isinstance(value, str) else " ".join(value))' designs/$(1).json)
+design_files = $(call design_field,$(1),["files"])
+macro_models := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
+
+# The top is built with both partitions as black boxes, timed by their views once the layout has written them.
+boxes_dce := $(PARTITIONS)
+views_dce = $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_ss.lib))
+resets_dce := core_rst_n ring_rst_n
+clocks_dce := core_clk ring_clk
+resets_dce_lane := core_rst_n
+clocks_dce_lane := core_clk
+resets_dce_x := core_rst_n
+clocks_dce_x := core_clk
+
+# CONTENT STAMPS
+# A stage's stamp holds the command line and the checksums of its inputs, and is
+# rewritten only when that text changes. Stages depend on stamps, not on the
+# inputs' dates, so a touched file with the same content redoes nothing.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth_command = $(call synthesize,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,$(boxes_$(1)),$(views_$(1)),$(resets_$(1)),$(call design_files,$(1)))
+synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl $(views_$(1))
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call write_stamp,$(SYNTHESIS_VERSION) $(call synth_command,$*),$(call synth_inputs,$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	$(call synth_command,$*) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+	@$(call synthesis_report,$(BUILD)/$*)
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+
+# LINT AND MODEL
+lint:
+	$(call lint,dce,$(call design_files,dce))
+
+model-test:
+	python3 -m unittest discover model
+
+# BENCH
+# Each run of the top testbench, as sign-off runs them, with the first clock's period added last.
+bench_files = $(call design_files,dce) $(macro_models) $(call design_field,dce,["bench"]["files"])
+bench_period = $(shell python3 -c 'import json; print(json.load(open("designs/dce.json"))["clocks"][0]["period_ns"])')
+bench_timescale = $(call design_field,dce,["bench"]["timescale"])
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/dce.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@status=0; run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(BUILD)/bench/run$$run.log; \
+	  $(call simulate,$(call design_field,dce,["bench"]["top"]),1,--timescale $(bench_timescale) $$plusargs +period_ns=$(bench_period),$(bench_files)) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; status=1; fi; \
+	done < $(BUILD)/bench/runs.txt; exit $$status
+
+# EQUIVALENCE
+# The flow's makefile names its last netlist of a level in EQUIV_NETLIST_<level>;
+# without one the synthesized netlist is proved.
+equiv_netlist = $(or $(EQUIV_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
+equiv_inputs = $(call equiv_netlist,$(1)) $(BUILD)/$(1)/synth.v $(call design_files,$(1)) tools/equivalence_job.py
+equiv_reference_command = $(call equivalence_reference,$(1),$(BUILD)/$(1)/equiv/inputs/reference.v,$(boxes_$(1)),$(call design_files,$(1)))
+
+.SECONDEXPANSION:
+$(BUILD)/%/equiv.stamp: $$(call equiv_netlist,$$*) FORCE
+	$(call write_stamp,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(call equiv_reference_command,$*),$(call equiv_inputs,$*))
+
+$(BUILD)/%/equiv/result: $(BUILD)/%/equiv.stamp $(BUILD)/%/synth.v
+	rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/inputs
+	$(call equiv_reference_command,$*) > $(BUILD)/$*/equiv/reference.log 2>&1
+	$(call equivalence_job,$*,$(BUILD)/$*/equiv,$(call equiv_netlist,$*),$(clocks_$*),$(BUILD)/$*/synth/hints,1800)
+	@start=$$(date +%s); ( $(call equivalence,$(BUILD)/$*/equiv) ) > $(BUILD)/$*/equiv/run.log 2>&1; status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$*/equiv/status; \
+	  tail -5 $(BUILD)/$*/equiv/run.log; [ $$status -eq 0 ] && cp $(BUILD)/$*/equiv/status $@
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/equiv/result
+
+# SIGN-OFF
+# The flow's makefile may name a placed DEF in EARLY_INPUT_<level>; without one
+# the synthesized netlist is checked.
+early_input = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
+
+$(addprefix early-,$(LEVELS)): early-%: FORCE
+	$(MAKE) $(call early_input,$*)
+	signoff run signoff/$*.toml --early $(call early_input,$*)
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
+	signoff run signoff/$*.toml
+
+# One level at a time, partitions first, since the top's check reads their results.
+signoff:
+	$(MAKE) signoff-dce_lane
+	$(MAKE) signoff-dce_x
+	$(MAKE) signoff-dce
+
+.PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/equiv.stamp
+
+FORCE:

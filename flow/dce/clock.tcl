@@ -1,0 +1,13 @@
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+set_propagated_clock [all_clocks]
+
+# Partition clock pins
+# X stands nearer the clock pin than the lanes, so its branch is delayed to the
+# lanes' mean arrival, as the clock budget asks of the top.
+set lane_clocks {}
+foreach lane [lsort -dictionary [macro_instances dce_lane]] {
+  lappend lane_clocks $lane/core_clk
+}
+balance_clock_pin u_x/core_clk $lane_clocks $clock_balance_buffer 6
+detailed_placement

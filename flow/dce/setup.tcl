@@ -1,0 +1,53 @@
+# DESIGN
+set macro_masters {dce_x dce_lane}
+set block_views {}
+foreach partition $macro_masters {
+  set views [file join build $partition views]
+  dict set block_views $partition lef [file join $views $partition.lef]
+  foreach corner {ss tt ff} {
+    dict set block_views $partition lib_$corner [file join $views ${partition}_$corner.lib]
+  }
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set scan_chains {core_clk {0 1 2 3} ring_clk {4}}
+set scan_heads {}
+foreach chain {0 1 2 3} {
+  dict set scan_heads $chain [list u_lane3 "scan_out\[$chain\]"]
+}
+# Only the first stage of each signal synchronizer stays out of the chains; the
+# reset synchronizers have no scan twin and stay out by their master.
+set scan_skip {*_sync.stage1_q*}
+
+# FLOORPLAN
+set core_size {477.954 193.59}
+set core_margin 2.16
+set south_band 28.08
+set north_band 12.15
+set end_gap 4.32
+set lane_channel 10.08
+set macro_halo 2.16
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing 0.192
+
+# PLACEMENT
+set place_density 0.55
+set setup_margin 10
+
+# CLOCK
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_cluster_size 24
+set hold_margin 10
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
+set clock_pin_step 22
+
+# ROUTING
+set signal_layers M2-M7
+set route_adjustment 0.25
+set clock_layers M4-M7

@@ -1,0 +1,126 @@
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir [file join $platform_dir lib NLDM]
+set lef_dir [file join $platform_dir lef]
+
+# CELL LIBRARIES
+set flow_vts {L R SL}
+set flow_vt_names {L LVT R RVT SL SLVT}
+set flow_corners {ss SS ff FF tt TT}
+
+proc corner_liberty {corner} {
+  global lib_dir flow_vts flow_vt_names macro_masters
+  set files {}
+  foreach vt $flow_vts {
+    set name [dict get $flow_vt_names $vt]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend files [file join $lib_dir asap7sc7p5t_[format $group $name $corner]]
+    }
+  }
+  foreach master $macro_masters {
+    if {[dict exists $::block_views $master]} {
+      lappend files [dict get $::block_views $master lib_[string tolower $corner]]
+    } else {
+      lappend files [file join $lib_dir $master.lib]
+    }
+  }
+  return $files
+}
+
+proc read_physical {} {
+  global lef_dir flow_vts macro_masters
+  read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+  foreach vt $flow_vts {
+    read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach master $macro_masters {
+    if {[dict exists $::block_views $master]} {
+      read_lef [dict get $::block_views $master lef]
+    } else {
+      read_lef [file join $lef_dir $master.lef]
+    }
+  }
+}
+
+proc read_timing {{corners {ss ff}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $::flow_corners $corner]
+    foreach file [corner_liberty $tag] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# PARASITIC ESTIMATES
+proc set_flow_rc {} {
+  global platform_dir clock_wire_layer
+  source [file join $platform_dir setRC.tcl]
+  # The platform's clock estimate is 51 ohm/um, nearly three times M5; the tree is routed on M5 and above.
+  set_wire_rc -clock -layer $clock_wire_layer
+  # M8 and M9 have no resistance in the platform, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# DESIGN LOADING
+set_thread_count $::env(FLOW_THREADS)
+source [file join $flow_root $::env(FLOW_LEVEL) setup.tcl]
+
+proc load_netlist {} {
+  read_physical
+  read_timing
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $::env(FLOW_LEVEL)
+  read_constraints
+}
+
+proc load_stage {stage {corners {ss ff}}} {
+  read_physical
+  read_timing $corners
+  read_db [file join $::env(FLOW_BUILD) $stage.odb]
+  read_constraints
+}
+
+proc read_constraints {} {
+  global dont_use_cells
+  read_sdc $::env(FLOW_SDC)
+  # scan_en is held by case analysis in both modes at sign-off. The flow leaves
+  # it free so that the shift paths get hold repair, but its setup at the
+  # functional period belongs to no mode.
+  set_false_path -setup -from [get_ports scan_en]
+  set_dont_use $dont_use_cells
+  set_flow_rc
+}
+
+proc save_stage {stage {def 0}} {
+  set build $::env(FLOW_BUILD)
+  write_db [file join $build $stage.odb]
+  if {$def} {
+    write_def [file join $build $stage.def]
+  }
+}
+
+# REPORTS
+proc violation_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc report_stage {stage} {
+  set dir [file join $::env(FLOW_BUILD) reports]
+  file mkdir $dir
+  report_design_area
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > [file join $dir $stage.setup.rpt]
+  report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > [file join $dir $stage.hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $dir $stage.electrical.rpt]
+  report_checks -path_delay max -corner ss -digits 1
+}

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow_root lib clock.tcl]
+source [file join $flow_root lib macros.tcl]
+load_stage place
+
+# Clock tree
+source [file join $flow_root $::env(FLOW_LEVEL) clock.tcl]
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# Repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+save_stage cts

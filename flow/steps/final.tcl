@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join $flow_root lib grid.tcl]
+load_stage route
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Fill
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+connect_supplies
+check_placement
+
+# Checks
+detailed_route -check_only -output_drc [file join $::env(FLOW_BUILD) reports final_drc.rpt]
+report_floating_nets -verbose
+
+# Outputs
+set build $::env(FLOW_BUILD)
+write_db [file join $build final.odb]
+write_def [file join $build final.def]
+write_verilog [file join $build final.v]
+write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP* TAPCELL*} [file join $build final_pg.v]
+
+# Extracted timing
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+report_stage final

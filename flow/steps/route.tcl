@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+load_stage cts
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set reports [file join $::env(FLOW_BUILD) reports]
+global_route -congestion_report_file [file join $reports congestion.rpt] -guide_file [file join $::env(FLOW_BUILD) route.guide]
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# Detailed route
+# A further call goes on from the wires of the last one, which has cleared the
+# few spacing faults left at regfile pins where the first call stalled.
+set drc_report [file join $reports route_drc.rpt]
+for {set call 0} {$call < 3} {incr call} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {[violation_count $drc_report] == 0} {
+    break
+  }
+}
+puts "route: [violation_count $drc_report] violations after [expr {$call + 1}] calls"
+check_placement
+save_stage route 1

@@ -1,0 +1,44 @@
+include = "signoff/dce_lane.limits.toml"
+design = "designs/dce_lane.json"
+
+[files]
+synth = "build/dce_lane/synth.v"
+def = "build/dce_lane/final.def"
+gds = "build/dce_lane/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dce_lane.shift.sdc"]
+
+# PORT BUDGETS
+# Partition budgets from the mean clock arrival at the registers, the same in
+# both modes. The spill inputs come first, as they are the only unregistered
+# ports and differ from the rest.
+[[timing.port]]
+name = "spill_*_in"
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.740]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
