@@ -108,7 +108,10 @@ signoff:
 	$(MAKE) signoff-dce_lane
 	$(MAKE) signoff-dce_x
 	$(MAKE) signoff-dce
+	$(MAKE) checks
 
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/equiv.stamp
 
 FORCE:
+
+include scripts/checks.mk

@@ -1,0 +1,169 @@
+CHECKS ?= $(BUILD)/checks
+CHECKS_SDC_DIR ?= constraints
+CHECKS_CORNERS := ss ff
+CHECKS_TIMEOUT ?= 1800
+checks_platform = $(FLOW_HOME)/platforms/asap7
+checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: checks check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew checks-force
+.SECONDEXPANSION:
+
+checks:
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew; do \
+	  $(checks_make) $$check || status=1; done; exit $$status
+
+# LEVELS
+# The top is read flat, with each partition instance under its own netlist
+# and parasitics.
+check_instances_dce := u_x:dce_x u_lane0:dce_lane u_lane1:dce_lane u_lane2:dce_lane u_lane3:dce_lane
+check_partitions = $(sort $(foreach pair,$(check_instances_$(1)),$(lastword $(subst :, ,$(pair)))))
+check_netlist = $(or $(CHECKS_NETLIST_$(1)),$(BUILD)/$(1)/final.v)
+check_netlists = $(call check_netlist,$(1)) $(foreach partition,$(call check_partitions,$(1)),$(call check_netlist,$(partition)))
+check_macro_lefs = $(checks_platform)/lef/fakeram7_64x256.lef $(checks_platform)/lef/fakeregfile_128x64.lef
+check_lefs = $(check_macro_lefs) $(foreach partition,$(call check_partitions,$(1)),$(BUILD)/$(partition)/views/$(partition).lef)
+
+# LIBERTY
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1, so in shift every register behind a gate would go
+# untimed. The copies drop the condition of the gate's falling clock arc.
+checks_sequential_libs := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(CHECKS)/liberty/%.lib: $(checks_platform)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@.part && mv $@.part $@
+
+# PARASITICS
+# Sign-off's own extraction is used while it was made from the present layout.
+# Otherwise the layout is extracted here with the same rules. The partitions'
+# views are read but are no prerequisites, so that a check never starts the
+# layout flow.
+$(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/parasitics/%/$(corner).spef): $(BUILD)/%/final.def \
+    scripts/signoff_parasitics.py scripts/extract_parasitics.tcl
+	@mkdir -p $(@D)
+	@python3 scripts/signoff_parasitics.py --def $< --signoff $(BUILD)/signoff/$* --out $(@D) --corners $(CHECKS_CORNERS) \
+	  || { CHECK_DEF=$< CHECK_LEFS="$(call check_lefs,$*)" CHECK_SPEF=$(@D)/extracted.spef.part CHECK_THREADS=$(TOOL_THREADS) \
+	    timeout $(CHECKS_TIMEOUT) openroad -no_init -exit scripts/extract_parasitics.tcl > $(@D)/extract.log 2>&1 \
+	    || { tail -20 $(@D)/extract.log; exit 1; }; \
+	    mv $(@D)/extracted.spef.part $(@D)/extracted.spef; \
+	    for corner in $(CHECKS_CORNERS); do ln -sf extracted.spef $(@D)/$$corner.spef; done; \
+	    echo "$(@D) extracted from $<"; }
+
+# TIMING SESSIONS
+# One session for each level, mode and corner, in timing/LEVEL/MODE-CORNER.txt.
+check_level = $(patsubst %/,%,$(dir $(1)))
+check_mode = $(firstword $(subst -, ,$(notdir $(1))))
+check_corner = $(lastword $(subst -, ,$(notdir $(1))))
+check_spefs = - $(CHECKS)/parasitics/$(1)/$(2).spef \
+  $(foreach pair,$(check_instances_$(1)),$(firstword $(subst :, ,$(pair))) $(CHECKS)/parasitics/$(lastword $(subst :, ,$(pair)))/$(2).spef)
+check_session_inputs = $(call check_netlists,$(call check_level,$(1))) \
+  $(filter %.spef,$(call check_spefs,$(call check_level,$(1)),$(call check_corner,$(1)))) \
+  $(wildcard $(CHECKS_SDC_DIR)/$(call check_level,$(1)).*.sdc) $(addprefix $(CHECKS)/liberty/,$(checks_sequential_libs)) \
+  scripts/flat_timing.tcl $(TIMER_SETUP)
+
+$(CHECKS)/timing/%.txt: $$(call check_session_inputs,$$*)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "timing session $*"
+	@env -u SDC_SCAN_ENABLE_FREE -u SDC_NO_DRIVING_CELL \
+	  CHECK_LEVEL=$(call check_level,$*) CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
+	  CHECK_NETLISTS="$(call check_netlists,$(call check_level,$*))" \
+	  CHECK_SPEFS="$(call check_spefs,$(call check_level,$*),$(call check_corner,$*))" \
+	  CHECK_SDC=$(CHECKS_SDC_DIR)/$(call check_level,$*).$(call check_mode,$*).sdc \
+	  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(TIMER_SETUP)" CHECK_THREADS=$(TOOL_THREADS) \
+	  CHECK_PATHS=$(CHECKS)/timing/$*.paths CHECK_FIGURES=$@ \
+	  timeout $(CHECKS_TIMEOUT) $(ROUTER_EXE) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/timing/$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/timing/$*.log; exit 1; }
+
+.PRECIOUS: $(CHECKS)/liberty/%.lib $(CHECKS)/parasitics/%.spef $(CHECKS)/timing/%.txt
+
+checks-force:
+
+# FLAT TIMING
+flat_sessions = $(foreach mode,func shift,$(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/timing/dce/$(mode)-$(corner).txt))
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	@status=0; $(checks_make) $(flat_sessions) || status=$$?; \
+	python3 scripts/limits.py --title "flat timing of dce with its partitions, setup and hold (ps)" \
+	  --report $(CHECKS)/flat-timing.rpt --prior $$status \
+	  --min setup_wns_ps=0 --min hold_wns_ps=0 --max unannotated_nets=0 --max partial_nets=0 \
+	  --max unclocked_pins=0 --max unconstrained_endpoints=0 --max '*_unreached_sinks=0' \
+	  --list 'setup_*' --list 'hold_*' $(flat_sessions)
+
+# CLOCK TREE
+# The limits apply at SS, and FF is only reported.
+check-clock-tree:
+	@mkdir -p $(CHECKS)
+	@status=0; $(checks_make) $(CHECKS)/timing/dce/func-ss.txt $(CHECKS)/timing/dce/func-ff.txt || status=$$?; \
+	python3 scripts/limits.py --title "core_clk tree over every register and macro clock pin of all levels, SS (ps)" \
+	  --report $(CHECKS)/clock-tree-ss.rpt --prior $$status --list 'core_clk_*' \
+	  --max core_clk_skew_ps=100 --max core_clk_insertion_max_ps=595 --max core_clk_unreached_sinks=0 \
+	  $(CHECKS)/timing/dce/func-ss.txt > /dev/null || status=1; \
+	python3 scripts/limits.py --title "core_clk tree at FF, for reference (ps)" \
+	  --report $(CHECKS)/clock-tree-ff.rpt --list 'core_clk_*' $(CHECKS)/timing/dce/func-ff.txt > /dev/null || status=1; \
+	cat $(CHECKS)/clock-tree-ss.rpt $(CHECKS)/clock-tree-ff.rpt | tee $(CHECKS)/clock-tree.rpt; \
+	rm -f $(CHECKS)/clock-tree-ss.rpt $(CHECKS)/clock-tree-ff.rpt; exit $$status
+
+# SLVT SHARE
+check-slvt:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/slvt_share.py --limit 32 --report $(CHECKS)/slvt.rpt \
+	  $(foreach level,$(LEVELS),$(level)=$(call check_netlist,$(level)))
+
+# SCAN SHIFT
+# Cell models come from the Liberty functions, as in sign-off's netlist
+# simulation, since the kit's Verilog models cover the RVT cells only.
+checks_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,$(checks_platform)/lib/NLDM/asap7sc7p5t_$(group)))
+checks_cell_lefs = $(foreach vt,R L SL,$(checks_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(check_macro_lefs)
+checks_models = $(CHECKS)/cells/cells.v $(macro_models)
+
+$(CHECKS)/cells/cells.v: $(checks_cell_libs)
+	@mkdir -p $(@D)
+	@echo "cell models from Liberty: $@"
+	@yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part' > $(@D)/cells.log 2>&1 \
+	  || { tail -20 $(@D)/cells.log; exit 1; }
+	@mv $@.part $@
+
+$(CHECKS)/scan/%/report.txt: $(CHECKS)/cells/cells.v checks-force
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@sim=0; python3 scripts/scan_chains.py trace --top $* --out $(@D) $(addprefix --netlist ,$(call check_netlists,$*)) \
+	    $(addprefix --lef ,$(checks_cell_lefs)) $(addprefix --model ,$(checks_models)) > $(@D)/trace.log 2>&1 \
+	  && { timeout $(CHECKS_TIMEOUT) $(call simulate,scan_shift_tb,1,,$(@D)/bench.sv $(@D)/stubs.v $(checks_models) $(call check_netlists,$*)) \
+	    > $(@D)/sim.log 2>&1 || sim=$$?; } \
+	  || { sim=1; echo "chain tracing failed: $$(tail -1 $(@D)/trace.log)" > $(@D)/sim.log; }; \
+	python3 scripts/scan_chains.py judge --top $* --out $(@D) --log $(@D)/sim.log --status $$sim --report $@ > /dev/null
+
+scan_reports = $(foreach level,$(LEVELS),$(CHECKS)/scan/$(level)/report.txt)
+
+check-scan-shift:
+	@rm -f $(scan_reports)
+	@status=0; $(checks_make) -k $(scan_reports) || status=1; \
+	for report in $(scan_reports); do \
+	  if [ -f $$report ]; then cat $$report; else echo "no report $$report"; echo FAIL; fi; echo; \
+	done | tee $(CHECKS)/scan-shift.rpt; exit $$status
+
+# FOUR-STATE RESET
+check_rtl = $(or $(CHECKS_RTL),$(call design_files,dce))
+
+check-four-state:
+	@mkdir -p $(CHECKS)/four_state
+	@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate,four_state_tb,1,,tests/four_state_tb.sv $(check_rtl) $(macro_models)) \
+	  > $(CHECKS)/four_state/sim.log 2>&1 || status=$$?; \
+	{ echo "four-state simulation of the dce RTL from unknown through the testbench's reset sequence"; \
+	  grep '^four-state:' $(CHECKS)/four_state/sim.log; echo "simulator exit status $$status"; \
+	  if [ $$status -eq 0 ] && grep -qx 'FOUR-STATE PASS' $(CHECKS)/four_state/sim.log; then echo PASS; else echo FAIL; fi; \
+	} | tee $(CHECKS)/four-state.rpt; tail -1 $(CHECKS)/four-state.rpt | grep -qx PASS
+
+# CLOCK-PIN SLEW
+# Sessions run only for the levels whose SDCs set a clock-path limit; the
+# script fails if it finds a limit that no session has timed.
+slew_sdcs = $(shell grep -l -E '^[^#]*set_max_transition.*-clock_path' $(CHECKS_SDC_DIR)/*.sdc 2>/dev/null)
+slew_levels = $(sort $(foreach sdc,$(slew_sdcs),$(firstword $(subst ., ,$(notdir $(sdc))))))
+slew_sessions = $(foreach level,$(slew_levels),$(foreach mode,func shift,$(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/timing/$(level)/$(mode)-$(corner).txt)))
+
+check-clock-slew:
+	@mkdir -p $(CHECKS)
+	@status=0; $(if $(slew_sessions),$(checks_make) $(slew_sessions) || status=$$?;) \
+	python3 scripts/clock_slew.py --sdc-dir $(CHECKS_SDC_DIR) --timing $(CHECKS)/timing --corners $(CHECKS_CORNERS) \
+	  --prior $$status --report $(CHECKS)/clock-slew.rpt || status=1; exit $$status
