@@ -208,6 +208,14 @@ every clamp event.
 Where requests meet
 -------------------
 
+A reset ends, for the logic behind the ports, when its release has passed the
+synchronizer and the two registers after it. That is the 4th rising edge of
+ring_clk after ``ring_rst_n`` rises for the ring node, the 4th rising edge of
+core_clk after ``core_rst_n`` rises for the top's registers, and the 7th for
+the partitions. Frame bytes that arrive before the ring node's release are
+ignored, and a ring access that reaches the core registers before their
+release completes with the error flag.
+
 =================================================== =====================================================
 case                                                outcome
 =================================================== =====================================================
@@ -227,8 +235,8 @@ core reset at any cycle of a ring access             the access completes once, 
 ring reset at any cycle of a ring access             the access is done at most once; its response is lost
 both resets together                                 every register cleared; the handshake idle once both
                                                     clocks run
-first cycle after the core reset ends                raster_ready still low; ring accesses are performed
-                                                    once the reset stages have passed
+first cycle after the core reset ends                the core registers take ring accesses; raster_ready
+                                                    rises from the following cycle if ENABLE is set
 first cycle after the ring reset ends                the ring node takes frames
 SNAPSHOT in the cycle a counter increments           the shadow holds the value before the increment
 ERROR bit set and cleared in one cycle               set wins
