@@ -13,6 +13,10 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 # Utilization of the routed layout, cells with taps and macros over the core.
 UTILIZATION = {"dce_lane": 47.0, "dce_x": 45.0}
 UTILIZATION_TOLERANCE = 4.0
+# Clock and hold buffers come after placement, and took the lane from 46.2%
+# placed to 46.8% routed and X from 43.5% to 44.5%. A placed layout is held to
+# the routed window moved down by about that growth.
+PLACEMENT_GROWTH = 1.0
 TOP_LAYER = {"dce_lane": "M6", "dce_x": "M6", "dce": "M7"}
 SUPPLY_LAYER = {"dce_lane": "M6", "dce_x": "M6", "dce": "M9"}
 CHAINS = {"dce_lane": 4, "dce_x": 4, "dce": 5}
@@ -203,11 +207,10 @@ def check_level(level, def_path):
     print("%s: utilization %.1f%% of a %.1f x %.1f um core" % (level, utilization, core[2] - core[0], core[3] - core[1]))
     if level in UTILIZATION:
         target = UTILIZATION[level]
-        if routed:
-            failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                           "utilization %.1f%% is not within %.0f points of %.0f%%" % (utilization, UTILIZATION_TOLERANCE, target))
-        else:
-            failures.check(utilization <= target, "utilization %.1f%% before routing leaves no room under %.0f%%" % (utilization, target))
+        if not routed:
+            target -= PLACEMENT_GROWTH
+        failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                       "utilization %.1f%% is not within %.0f points of %.1f%%" % (utilization, UTILIZATION_TOLERANCE, target))
 
     # Keep-outs and macro orientation
     halo = float(settings.get("macro_halo", 0))

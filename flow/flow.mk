@@ -7,7 +7,7 @@ FLOW_IMAGE_RESOLUTION ?= 0.1
 FLOW_ABSTRACT_STAGE ?= final
 
 .PHONY: layout $(addprefix layout-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
-  $(addprefix views-,$(FLOW_PARTITIONS)) check-floorplan flow-force
+  $(addprefix check-placement-,$(FLOW_LEVELS)) $(addprefix views-,$(FLOW_PARTITIONS)) check-floorplan flow-force
 
 layout: $(addprefix layout-,$(FLOW_LEVELS))
 
@@ -54,11 +54,18 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 build/$(1)/place.stamp: build/$(1)/floorplan.odb flow-force
 	$$(call flow_stamp,build/$(1)/floorplan.odb constraints/$(1).func.sdc $(call flow_scripts_place,$(1)) flow/steps/place.tcl)
 
-build/$(1)/place.odb: build/$(1)/place.stamp
+build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/place.stamp
 	$$(call flow_run,$(1),place)
 	$$(call flow_image,$(1),place)
 
-build/$(1)/cts.stamp: build/$(1)/place.odb flow-force
+# Constraints, placement, macros and supplies of the placed level; a failure
+# stops the flow before the clock tree.
+build/$(1)/place.checked: build/$(1)/place.odb flow/steps/check_place.tcl
+	@rm -f $$@
+	$$(call flow_run,$(1),check_place)
+	@touch $$@
+
+build/$(1)/cts.stamp: build/$(1)/place.odb build/$(1)/place.checked flow-force
 	$$(call flow_stamp,build/$(1)/place.odb constraints/$(1).func.sdc $(call flow_scripts_cts,$(1)) flow/steps/cts.tcl)
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
@@ -79,7 +86,9 @@ build/$(1)/final.odb: build/$(1)/final.stamp
 	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_PARTITIONS="$(if $(filter dce,$(1)),$(FLOW_PARTITIONS))" \
 	  klayout -zz -r flow/steps/gds.py > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 
-place-$(1): build/$(1)/place.odb
+place-$(1): build/$(1)/place.checked
+check-placement-$(1): build/$(1)/place.checked
+	python3 flow/check_floorplan.py $(1) build/$(1)/place.def
 layout-$(1): build/$(1)/final.odb
 endef
 

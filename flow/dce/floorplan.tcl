@@ -13,6 +13,28 @@ foreach lane [lsort -dictionary [macro_instances dce_lane]] {
   set x [expr {$x + $lane_width + $lane_channel}]
 }
 
+# Ring node, registers and resets
+# They are held above X, or they follow their many wires to the share stages
+# into the south band, whose tracks the share bus needs. The second reset
+# stages stay free to stand near the partitions that they feed.
+lassign [master_size dce_x] x_width x_height
+set control_left $core_left
+set control_bottom [expr {$block_bottom + $x_height + $macro_halo}]
+set control_right [expr {$core_left + $end_gap + $x_width}]
+set control_top [expr {$core_top - $north_band}]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set control [odb::dbRegion_create $block control]
+$control setRegionType INCLUSIVE
+odb::dbBox_create $control [expr {round($control_left * $unit)}] [expr {round($control_bottom * $unit)}] \
+  [expr {round($control_right * $unit)}] [expr {round($control_top * $unit)}]
+foreach cell [get_cells {u_ring_node.* u_regs.* u_reset.*}] {
+  if {![string match {u_reset.*_stage2_n*} [get_full_name $cell]]} {
+    $control addInst [sta::sta_to_db_inst $cell]
+  }
+}
+puts "floorplan: [llength [$control getRegionInsts]] cells of the ring node, registers and resets above X"
+
 # Core size
 # The core is set from the partitions' sizes with the bands and gaps; a
 # partition that grows must grow the core too.
@@ -24,7 +46,8 @@ if {$needed_width > $core_right - $core_left + 0.06 || $needed_height > $core_to
 
 # Pins
 # Position k of the blanking bus stands above the lane that computes it.
-set_io_pin_constraint -pin_names [get_ports {raster_* ring_* scan_* core_rst_n ring_rst_n}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {ring_* core_rst_n ring_rst_n}] -region left:$control_bottom-$control_top
+set_io_pin_constraint -pin_names [get_ports {raster_* scan_*}] -region left:*
 set lane 0
 foreach {left right} $lane_spans {
   set bits {}

@@ -44,8 +44,8 @@ set clock_cluster_size 24
 set hold_margin 10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_balance_buffer BUFx4_ASAP7_75t_SL
-set clock_pin_step 22
+set clock_balance_buffer BUFx2_ASAP7_75t_SL
+set clock_pin_step 15
 
 # ROUTING
 set signal_layers M2-M7

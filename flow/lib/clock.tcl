@@ -104,8 +104,12 @@ proc buffered_root {net} {
 }
 
 # Delay one partition's clock pin with buffers in front of it until it arrives
-# within half a buffer of the mean arrival at the reference pins.
-proc balance_clock_pin {pin reference_pins buffer_master most} {
+# within half a buffer of the mean arrival at the reference pins, less an
+# offset for the longer tree inside the partition. The step of a buffer is
+# taken from the last one put in.
+proc balance_clock_pin {pin reference_pins buffer_master most {offset 0.0}} {
+  set step $::clock_pin_step
+  set previous ""
   for {set count 0} {$count <= $most} {incr count} {
     estimate_parasitics -placement
     set arrival [get_property [get_pins $pin] arrival_max_rise]
@@ -113,11 +117,28 @@ proc balance_clock_pin {pin reference_pins buffer_master most} {
     foreach reference $reference_pins {
       set total [expr {$total + [get_property [get_pins $reference] arrival_max_rise]}]
     }
-    set target [expr {$total / [llength $reference_pins]}]
-    puts [format "clock: %s arrives at %.1f, the reference pins at %.1f on average" $pin $arrival $target]
-    if {$count == $most || $target - $arrival < $::clock_pin_step / 2} {
+    set target [expr {$total / [llength $reference_pins] - $offset}]
+    if {$previous ne ""} {
+      set step [expr {$arrival - $previous}]
+    }
+    puts [format "clock: %s arrives at %.1f, aimed at %.1f" $pin $arrival $target]
+    if {$count == $most || $target - $arrival < $step / 2} {
       break
     }
     insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin] -buffer_name clkbuf_balance
+    set previous $arrival
   }
+}
+
+# Clock latency inside a partition, from the max_clock_tree_path arc of its
+# slow view at 20 ps of slew on the clock pin
+proc view_clock_latency {master pin} {
+  set handle [open [dict get $::block_views $master lib_ss]]
+  set text [read $handle]
+  close $handle
+  set pattern [format {pin\("?%s"?\).*?max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]*)"} $pin]
+  if {![regexp $pattern $text -> values]} {
+    error "the view of $master has no clock tree path at $pin"
+  }
+  return [lindex [split $values ,] 3]
 }

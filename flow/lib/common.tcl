@@ -84,7 +84,7 @@ proc load_stage {stage {corners {ss ff}}} {
 
 proc read_constraints {} {
   global dont_use_cells
-  read_sdc $::env(FLOW_SDC)
+  read_checked_sdc $::env(FLOW_SDC)
   # scan_en is held by case analysis in both modes at sign-off. The flow leaves
   # it free so that the shift paths get hold repair, but its setup at the
   # functional period belongs to no mode.
@@ -93,12 +93,80 @@ proc read_constraints {} {
   set_flow_rc
 }
 
+# SDC OBJECT QUERIES
+# While the SDC is read, each pattern of a query is also looked up on its own,
+# so that a pattern matching nothing is noted even where the others in its list
+# match. The timer only warns about it.
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set unmatched_objects {}
+
+proc read_checked_sdc {file} {
+  set ::unmatched_objects {}
+  foreach query $::sdc_queries {
+    rename $query sdc_$query
+    proc $query {args} "checked_query $query {*}\$args"
+  }
+  catch {read_sdc $file} result options
+  foreach query $::sdc_queries {
+    rename $query {}
+    rename sdc_$query $query
+  }
+  foreach entry $::unmatched_objects {
+    puts "sdc: nothing matches $entry"
+  }
+  return -options $options $result
+}
+
+proc checked_query {query args} {
+  set options {}
+  set patterns {}
+  set checked 1
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    switch -glob -- $word {
+      -quiet {
+        set checked 0
+      }
+      -of_objects - -filter - -hsc {
+        if {$word eq "-of_objects"} {
+          set checked 0
+        }
+        lappend options $word [lindex $args [incr i]]
+      }
+      -* {
+        lappend options $word
+      }
+      default {
+        lappend patterns {*}$word
+      }
+    }
+  }
+  if {$checked} {
+    foreach pattern $patterns {
+      if {[llength [sdc_$query -quiet {*}$options $pattern]] == 0} {
+        lappend ::unmatched_objects "$query $pattern"
+      }
+    }
+  }
+  return [sdc_$query {*}$args]
+}
+
 proc save_stage {stage {def 0}} {
   set build $::env(FLOW_BUILD)
   write_db [file join $build $stage.odb]
   if {$def} {
     write_def [file join $build $stage.def]
   }
+}
+
+# HOLD REPAIR
+# Hold repair may use the kit's delay cells, which give several times the delay
+# of the smallest buffer for their area. They are kept out of every other step.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
 }
 
 # REPORTS

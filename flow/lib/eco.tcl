@@ -1,8 +1,10 @@
 # Put groups of spare gates and flops among the flops that match a pattern,
 # spread evenly from west to east over them. Each group gets a tie cell that
-# holds every spare input low. Spare flops clock from the same net as their
-# neighbour flop and join the scan chains when they are stitched; they are left
-# free of dont_touch, which would stop the tree builder.
+# holds every spare input low. Spare flops take the clock of their neighbour
+# flop from ahead of any clock gate, since behind a closed gate they would hold
+# an unknown state that the equivalence proof cannot settle. They join the scan
+# chains when these are stitched, and are left free of dont_touch, which would
+# stop the tree builder.
 proc add_spare_groups {prefix pattern groups gates flops} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -44,7 +46,7 @@ proc add_spare_groups {prefix pattern groups gates flops} {
       set flop [odb::dbInst_create $block $flop_master ${prefix}_${group}_flop$i]
       [$flop findITerm D] connect $low
       [$flop findITerm SE] connect $enable_net
-      [$flop findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+      [$flop findITerm CLK] connect [ungated_clock [[$anchor findITerm CLK] getNet]]
       lappend cells $flop
     }
     foreach cell $cells {
@@ -55,4 +57,27 @@ proc add_spare_groups {prefix pattern groups gates flops} {
   global_connect
   set_dont_touch [get_cells $spare_gates]
   puts "eco: $groups groups of spares beside $pattern"
+}
+
+# Walk up from a register's clock net through buffers and clock gates.
+proc ungated_clock {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
 }

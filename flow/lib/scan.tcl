@@ -30,8 +30,12 @@ proc swap_scan_flops {enable_port skip_patterns} {
     set orient [$inst getOrient]
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set twin_inst [odb::dbInst_create $block $twin $name]
+    if {$region ne "NULL"} {
+      $region addInst $twin_inst
+    }
     foreach {pin net} $nets {
       if {$net ne "NULL"} {
         [$twin_inst findITerm $pin] connect $net

@@ -28,3 +28,4 @@ check_placement
 estimate_parasitics -placement
 report_stage place
 save_stage place 1
+write_verilog [file join $::env(FLOW_BUILD) place.v]
