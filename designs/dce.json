@@ -64,10 +64,29 @@
       "tb/dce_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/mixed_blank.hex",
+      "tests/cases/mixed_raster.hex",
+      "tests/cases/mixed_setup.hex",
+      "tests/cases/stagger1_blank.hex",
+      "tests/cases/stagger1_raster.hex",
+      "tests/cases/stagger1_setup.hex",
+      "tests/cases/stagger8_blank.hex",
+      "tests/cases/stagger8_raster.hex",
+      "tests/cases/stagger8_setup.hex",
+      "tests/cases/tags_script.hex"
+    ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stagger1",
+      "+test=stagger8",
+      "+test=stalls +seed=3",
+      "+test=ring",
+      "+test=tags",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

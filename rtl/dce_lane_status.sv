@@ -128,9 +128,17 @@ module dce_lane_status
   end
 
   // CHECKS
-  // The checks wait for a known, released reset: the reset reaches a partition
-  // a few edges after power-up, and its registers hold power-up values until then.
-  no_access_during_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
+  // The checks start once this partition's reset has been seen, since its
+  // registers hold power-up values until the reset pipeline reaches it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_access_during_rows : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || scan_en !== 1'b0)
     !(row_valid && (access || merge)));
 
 endmodule

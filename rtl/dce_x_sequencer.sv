@@ -73,9 +73,17 @@ module dce_x_sequencer (
     assign half_writable[h] = ~half_full[h] | (window_active & (window_half == 1'(h)) & (window_count >= 8'd254));
   end
 
-  // The checks wait for a known, released reset: the reset reaches a partition
-  // a few edges after power-up, and its registers hold power-up values until then.
-  done_into_free_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once this partition's reset has been seen, since its
+  // registers hold power-up values until the reset pipeline reaches it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  done_into_free_half : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(tile_done && half_full[tile_done_half]));
 
   // PASS PAIRS

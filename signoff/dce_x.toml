@@ -10,6 +10,11 @@ gds = "build/dce_x/final.gds"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The testbench runs X where it stands, beside the lanes and their status RAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dce_x.func.sdc"]
