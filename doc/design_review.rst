@@ -29,9 +29,10 @@ First review
      - medium
      - Shares truncate toward zero, V_sent is their sum, and the remainder
        stays in the sender's L1.
-     - model: ``test_truncation_remainder`` and ``test_dose_balance`` at
-       reach 1, 2 and 3; bench: every run compares the dropped and edge-loss
-       counters with the model
+     - model: ``TruncationTest`` (``test_dead_sender_last_pass``,
+       ``test_stuck_sender_last_pass``) at reach 1, 2 and 3, and
+       ``BalanceTest``; bench: every traffic run compares the dropped and
+       edge-loss counters with the model
    * - O2
      - Trim +31 and a command of 220 give an on-time of 326, which the top
        clamps to 255, and the lane books L1 = 0, so 48 units are lost with
@@ -49,8 +50,9 @@ First review
      - medium
      - Phase 2 takes a negative spill off the sender's own command, and
        L1 = D0 + S_in - E1 - V_sent.
-     - model: ``test_sender_receiver_states``; bench ``test=stagger1`` with
-       stuck-on and dead beamlets side by side
+     - model: ``NeighbourTest.test_senders_beside_receivers`` and
+       ``GoodSenderTest.test_negative_spill_taken_off_command``; bench
+       ``test=stagger1`` with stuck-on and dead beamlets side by side
    * - O4, B3
      - Between X and lane 0 the south band carries 448 share bits, about 34
        control bits, and cfg, scan and reset: 482 bits need 26.5 um at half
@@ -117,7 +119,7 @@ First review
      - medium
      - After a core reset or a tag error the input discards beats, counting
        them, until a tile starts.
-     - bench ``test=tags``: a core reset in mid-tile and a dropped beat, then
+     - model: ``RasterInputTest``; bench ``test=tags``: a core reset in mid-tile and a dropped beat, then
        correct output from the next tile
    * - B1
      - A weak beamlet before its last pass needs about 1.6 ns for phase 1 and
@@ -161,7 +163,8 @@ Second review
      - high
      - The on-time is the command limited to 0 to Cmax, times the gain, before
        the weak fraction. Dead and stuck-on beamlets are sent 0.
-     - model: ``test_ontime_rule``; bench ``test=stagger1`` with weak
+     - model: ``DeliveryTest.test_states`` and
+       ``test_ontime_fits_eight_bits``; bench ``test=stagger1`` with weak
        beamlets
    * - R2
      - A ring reset asserted just before the edge that launches a write
@@ -172,6 +175,7 @@ Second review
        before any logic uses it, so every register sees it on one edge.
      - bench ``test=ring_reset``: the reset asserted in each cycle of an
        access; the reset structure is checked by sign-off's crossings check
+       (``reset`` scheme)
    * - R3
      - With ENABLE set and the source paused, the pipelines drain, a status
        load is taken, and the last beat of the next tile then starts a window
@@ -187,7 +191,7 @@ Second review
      - medium
      - An unexpected beat is first tested as a tile start, and after a core
        reset any tile tag is new.
-     - bench ``test=tags``
+     - model: ``RasterInputTest``; bench ``test=tags``
    * - R5
      - The spill input budget of 250 ps plus 600 ps of accept-and-sum logic
        leaves 65 ps of the period, not the 100 ps that ECO 1 needs.
@@ -202,4 +206,6 @@ Second review
      - medium
      - A good beamlet commands D0 + S_in - V_sent. The min(V_sent, 0) form
        stays for the other states.
-     - model: ``test_good_spill_not_delivered``; bench ``test=stagger1``
+     - model: ``GoodSenderTest.test_command_excludes_own_spill`` (command
+       126 where the plan gives 142) and ``test_command_at_every_reach``;
+       bench ``test=stagger1``

@@ -375,33 +375,44 @@ so that shift and random start states cause no access.
 Partitions and floorplan
 ------------------------
 
-========= ========= ============= ============ ======= =============
-level     module    instances     cells (est.) macros  utilization
-========= ========= ============= ============ ======= =============
-top       dce       1             10,000
-X         dce_x     u_x           18,000       8       45%
-lane      dce_lane  u_lane0 to 3  22,000       3       47%
-========= ========= ============= ============ ======= =============
+========= ========= ============= ============ ======= ============= ==============
+level     module    instances     cells        macros  utilization   core (um)
+========= ========= ============= ============ ======= ============= ==============
+top       dce       1             5,161        0                     478 x 193.6
+X         dce_x     u_x           8,470        8       45%           95.0 x 94.5
+lane      dce_lane  u_lane0 to 3  22,073       3       47%           80.8 x 151.2
+========= ========= ============= ============ ======= ============= ==============
+
+Cells are those of the first synthesis, before scan, clock tree and repair.
+The plan estimated 10,000, 18,000 and 22,000. The lane came out at its
+estimate with SPILL_REACH at 2, so the parameter stays at its planned value.
+X is smaller than planned because its rotators and staging map to plain
+multiplexers, and nothing was added to reach a size.
 
 Utilization is measured on the routed layout as cells (taps included) and
 macros over the core area. On this kit cell area grows by 8 to 24% from the
 scan netlist to routing, and every SRAM input needs a few hold buffers, so
-the cores are sized for the routed area.
+the cores are sized for the routed area, from the synthesized area.
 
-* Lane. About 3,040 um2 of cells at 0.12 um2 a cell with 15% growth, 230 um2
-  of hold buffers and taps, and 2,118 um2 of macros (one 33.25 x 46.8 um
-  fakeram7_64x256 and two 8.36 x 33.6 um fakeregfile_128x64). At 47% that is
-  11,400 um2, a core of about 76 x 151 um (1:2).
-* X. About 2,480 um2 of cells, 420 um2 of buffers and taps and 2,247 um2 of
-  macros (eight fakeregfile_128x64). At 45% that is 11,500 um2, about
-  107 x 108 um.
-* Top. 480 x 192 um (2.5:1). A south band 28 um tall carries the 448 share
+* Lane. Synthesis gives 3,035 um2 of cells. The scan swap adds 10%, and
+  repair, the clock tree, taps and hold buffers about 9%, which gives about
+  3,600 um2 routed. With 2,118 um2 of macros (one 33.25 x 46.8 um
+  fakeram7_64x256 and two 8.36 x 33.6 um fakeregfile_128x64) that is
+  5,719 um2, and 47% needs 12,170 um2. The top's height sets the lane's core
+  at 151.2 um, so it is 80.8 um wide (1:1.9).
+* X. 1,309 um2 of cells grow to about 1,830 um2 routed, about 1,000 hold
+  buffers included, and the eight banks take 2,247 um2. 45% needs 9,060 um2,
+  a core of 95.0 x 94.5 um.
+* Top. The width is 4.32 + 97.2 (X) + 10.08 + 4 x 82.94 (lanes) + 3 x 10.08
+  + 4.32 = 478 um, and the height 28.08 (south band) + 153.36 (lanes) + 12.15
+  (north band) = 193.6 um, or 2.47:1. The south band carries the 448 share
   bits and about 34 control bits, with cfg, scan and reset beside them, east
   under the lanes, with the share register stages and the clock spine. At half
   of the 36 horizontal tracks per um of M4 and M6, 482 bits need 26.5 um. X
   sits at the west end on the band, with the ring node, registers and reset
-  logic above it. The four lanes stand east of X in a row, with 10 um
-  channels. A north band 12 um tall holds the output clamp and registers.
+  logic in a region above it. The four lanes stand east of X in a row, with
+  10.08 um channels. A north band 12 um tall holds the output clamp and
+  registers.
 
 Pins. At the top, raster_*, ring_*, scan_* and both resets are on the west
 edge, core_clk at the southwest corner and blank_* on the north edge, with
@@ -415,7 +426,8 @@ logic.
 Layers. Partitions route on M1 to M6 and take their supply on M6 straps. The
 top routes on M1 to M7 and has power straps on M7, M8 and M9.
 
-These sizes are re-derived from the first synthesis and placement.
+These sizes were derived from the first synthesis and held at routing (see
+the run records).
 
 Clock budget
 ------------
