@@ -66,12 +66,18 @@ module dce_lane_residual
   end
 
   // CHECKS
-  // The checks start once this partition's reset has been seen, since its
-  // registers hold power-up values until the reset pipeline reaches it.
+  // The checks start once the reset has been held for 16 cycles. Until the
+  // reset pipeline reaches the partition its registers hold power-up values,
+  // and a random start can put a short low pulse on the port register.
   logic checks_armed = 1'b0;
+  logic [15:0] reset_history;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history == 16'd0) begin
       checks_armed <= 1'b1;
     end
   end
