@@ -114,4 +114,10 @@ signoff:
 
 FORCE:
 
+# DOCUMENT PICTURE
+# The README's picture is the routed top's image, scaled down.
+doc/images/dce.png: $(BUILD)/dce/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -strip $@
+
 include scripts/checks.mk

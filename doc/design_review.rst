@@ -182,8 +182,9 @@ Second review
        while the load is on its way.
      - medium
      - Idle requires ENABLE 0 as well as an empty engine.
-     - bench ``test=ring``: a status write with ENABLE set and no window is
-       refused
+     - bench ``test=ring`` refuses status commands while a window runs. A
+       directed case with ENABLE set and no window is not in the bench yet,
+       and is listed as open
    * - R4
      - Tile 5 loses its last beat. The first beat of tile 6 is discarded, the
        second is taken as a tile start, and the rest of tile 6 is lost. After

@@ -429,6 +429,23 @@ top routes on M1 to M7 and has power straps on M7, M8 and M9.
 These sizes were derived from the first synthesis and held at routing (see
 the run records).
 
+RTL freeze
+----------
+
+The RTL is frozen from this revision on, with the outlines below. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+========= ===================== =====================================
+level     die (um)              core (um), derived from
+========= ===================== =====================================
+dce_lane  82.94 x 153.36        80.78 x 151.20, 47% routed utilization
+dce_x     97.20 x 96.66         95.04 x 94.50, 45% routed utilization
+dce       482.27 x 197.91       477.95 x 193.59, the partitions, bands and channels
+========= ===================== =====================================
+
+The derivations are in Partitions and floorplan above.
+
 Clock budget
 ------------
 

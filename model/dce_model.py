@@ -16,7 +16,7 @@ DEAD = 1
 STUCK = 2
 WEAK = 3
 
-SPILL_WEIGHTS = {
+SPILL_DIVISORS = {
     1: (2,),        # 1/2
     2: (4, 4),      # 1/4, 1/4
     3: (4, 8, 8),   # 1/4, 1/8, 1/8
@@ -143,7 +143,7 @@ class RowResult:
 
 def spill_shares(v, spill_reach):
     """Shares of V at distance 1 to N on one side, and V_sent."""
-    shares = [trunc_div(v, weight) for weight in SPILL_WEIGHTS[spill_reach]]
+    shares = [trunc_div(v, divisor) for divisor in SPILL_DIVISORS[spill_reach]]
     return shares, 2 * sum(shares)
 
 

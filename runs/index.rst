@@ -7,14 +7,18 @@ the stage says otherwise. Area is the cell area without macros, and DRC is the
 router's violation count (sign-off's deck where the stage says sign-off).
 Each run has its record beside this file.
 
-===== ============= ========= ============ ========= ======= ========= ===== ============= ============================
+===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
 run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   area (um2)    record
-===== ============= ========= ============ ========= ======= ========= ===== ============= ============================
-1     dce_lane      place     +7.7         0                   0                          `first layout <r01-first-layout.rst>`_
-1     dce_lane      final     +23.4        0         +9.4      0       0     3,564
-1     dce_x         place     +42.4        0                   0
-1     dce_x         final     +11.9        0         +10.8     0       0
-1     dce           place     +125.0       0                   0
-1     dce           final     +61.6        0         +6.8      0       0
-2     dce_lane      sign-off  +27.8        0         +9.3              0     3,564         `lane sign-off without the bench <r02-lane-partial.rst>`_
-===== ============= ========= ============ ========= ======= ========= ===== ============= ============================
+===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
+1     dce_lane      place     +7.7         0                 0                             `first layout <r01-first-layout.rst>`_
+1     dce_lane      final     +23.4        0         +9.4    0         0     3,564
+1     dce_x         place     +42.4        0                 0
+1     dce_x         final     +11.9        0         +10.8   0         0
+1     dce           place     +125.0       0                 0
+1     dce           final     +61.6        0         +6.8    0         0
+2     dce_lane      sign-off  +27.8        0         +9.3              0     3,564         `lane without the bench <r02-lane-partial.rst>`_
+3     dce_lane      sign-off  +38.7        0         +9.4              0     3,547         `first whole sign-off <r03-first-signoff.rst>`_
+3     dce_x         sign-off  +33.0        0         +5.1              0     1,672
+3     dce           sign-off  +71.4        0         +12.7             0     1,897
+4     dce           sign-off  +77.7        0         +7.7              0     1,965         `top grid at half pitch <r04-top-grid.rst>`_
+===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================

@@ -41,6 +41,9 @@ module dce_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RING_RELEASE_EDGES = 4;    // ring_clk edges from ring_rst_n rising to the node's release
   localparam int FORWARD_DELAY = 5;
+  localparam int REGISTER_RESPONSE = 9;     // ring cycles from a request header to its response
+  localparam int STATUS_RESPONSE = 10;
+  localparam int START_LATENCY = 20;        // last beat taken to the first blank row
   localparam int ENABLE_SETTLE = 20;        // core cycles from the CTRL response to a quiet input
 
   // PORTS
@@ -189,6 +192,11 @@ module dce_tb;
   int junk_left;                            // beats to send that start no tile
   bit offer_junk;
   int image_queue [$];
+  longint complete_queue [$];               // cycle in which the last beat of the tile was taken
+  bit skip_queue [$];
+  int epoch_queue [$];
+  int enable_off_count;                     // CTRL writes that cleared ENABLE
+  bit ctrl_off_pending;
 
   function automatic void load_tile();
     logic [63:0] entry;
@@ -226,7 +234,12 @@ module dce_tb;
   function automatic void finish_tile();
     logic [63:0] entry;
     tile_loaded = 1'b0;
-    if (tile_exposed) image_queue.push_back(tile_image);
+    if (tile_exposed) begin
+      image_queue.push_back(tile_image);
+      complete_queue.push_back(core_cycle);
+      skip_queue.push_back(ctrl_off_pending);
+      epoch_queue.push_back(enable_off_count);
+    end
     if (source_script) begin
       entry = script_words[script_next];
       if (entry[41]) begin
@@ -315,6 +328,7 @@ module dce_tb;
           if (image_queue.size() == 0) fail("blank row with no complete tile waiting");
           if (enable_forbid && core_cycle > enable_off_cycle + ENABLE_SETTLE) fail("a window started after ENABLE was cleared");
           window_image = image_queue.pop_front();
+          check_start();
           window_open = 1'b1;
           window_row = 0;
           windows_started = windows_started + 1;
@@ -328,6 +342,26 @@ module dce_tb;
       end
     end
   end
+
+  // A window starts as soon as its tile is complete and the one before it has ended.
+  longint previous_end;
+
+  task automatic check_start();
+    longint complete;
+    longint expected;
+    bit skip;
+    int epoch;
+    complete = complete_queue.pop_front();
+    skip = skip_queue.pop_front();
+    epoch = epoch_queue.pop_front();
+    expected = complete + START_LATENCY;
+    if (previous_end >= 0 && previous_end + 1 > expected) expected = previous_end + 1;
+    if (start_trace) $display("window start %0d after its tile, %0d after the last window", core_cycle - complete, core_cycle - previous_end);
+    if (!skip && epoch == enable_off_count && core_cycle != expected) begin
+      fail($sformatf("window started %0d cycles after its last beat and %0d after the previous window, expected %0d",
+                     core_cycle - complete, core_cycle - previous_end, expected - complete));
+    end
+  endtask
 
   task automatic check_row();
     logic [511:0] expected;
@@ -349,6 +383,7 @@ module dce_tb;
     last_row_time = $realtime;
     window_row = window_row + 1;
     if (window_row == WINDOW_ROWS) begin
+      previous_end = core_cycle;
       window_open = 1'b0;
       windows_done = windows_done + 1;
       expected_edge_loss = expected_edge_loss + image_edge_loss[window_image];
@@ -359,7 +394,11 @@ module dce_tb;
   function automatic void monitor_restart();
     window_open = 1'b0;
     windows_done = 0;
+    previous_end = -1;
     image_queue.delete();
+    complete_queue.delete();
+    skip_queue.delete();
+    epoch_queue.delete();
     expected_edge_loss = 0;
     for (int lane = 0; lane < 4; lane++) expected_dropped[lane] = 0;
   endfunction
@@ -373,6 +412,8 @@ module dce_tb;
   longint out_cycles [$];
 
   bit ring_trace;
+  bit start_trace;
+  bit response_trace;
 
   always @(posedge ring_clk) begin
     if (ring_trace && (ring_in_valid || ring_out_valid)) begin
@@ -399,30 +440,48 @@ module dce_tb;
   // Ring inputs change shortly after the edge, since tasks of an initial block assign at once.
   bit frame_started;
   longint frame_sample_cycle;               // ring edge that samples the first byte
-  bit send_immediate;                       // first byte goes out with the current edge
+  bit send_immediate;                       // first byte is sampled by the next edge
+
+  // FRAME SENDER
+  // Frames and accesses are served by one process each, which keeps every caller small.
+  bit send_request;
+  logic [7:0] send_bytes [4];
+  int send_length;
+
+  initial begin
+    send_request = 1'b0;
+    forever begin
+      wait (send_request);
+      for (int index = 0; index < send_length; index++) begin
+        if (index != 0 || !send_immediate) begin
+          @(posedge ring_clk);
+          #0.1;
+        end else begin
+          #0.05;
+        end
+        if (index == 0) frame_sample_cycle = ring_cycle;
+        ring_in_valid = 1'b1;
+        ring_in_data = send_bytes[index];
+        frame_started = 1'b1;
+      end
+      send_immediate = 1'b0;
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(next_random(256));
+      send_request = 1'b0;
+    end
+  end
 
   task automatic ring_send(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data,
                            input logic [7:0] status, input int length = 4);
-    logic [7:0] frame_bytes [4];
-    frame_bytes[0] = header;
-    frame_bytes[1] = address;
-    frame_bytes[2] = data;
-    frame_bytes[3] = status;
-    for (int index = 0; index < length; index++) begin
-      if (index != 0 || !send_immediate) begin
-        @(posedge ring_clk);
-        #0.1;
-      end
-      if (index == 0) frame_sample_cycle = ring_cycle;
-      ring_in_valid = 1'b1;
-      ring_in_data = frame_bytes[index];
-      frame_started = 1'b1;
-    end
-    send_immediate = 1'b0;
-    @(posedge ring_clk);
-    #0.1;
-    ring_in_valid = 1'b0;
-    ring_in_data = 8'(next_random(256));
+    send_bytes[0] = header;
+    send_bytes[1] = address;
+    send_bytes[2] = data;
+    send_bytes[3] = status;
+    send_length = length;
+    send_request = 1'b1;
+    wait (!send_request);
   endtask
 
   function automatic logic [7:0] header_of(input logic [1:0] kind, input int hops);
@@ -430,6 +489,8 @@ module dce_tb;
   endfunction
 
   // Waits for a frame on the ring output; returns 0 when none came.
+  longint frame_cycle;                      // ring edge that sampled the first byte of the last frame taken
+
   task automatic ring_wait_frame(input int cycles, output bit received, output logic [31:0] frame);
     received = 1'b0;
     frame = '0;
@@ -440,27 +501,67 @@ module dce_tb;
     if (out_frames.size() != 0) begin
       received = 1'b1;
       frame = out_frames.pop_front();
-      void'(out_cycles.pop_front());
+      frame_cycle = out_cycles.pop_front();
     end
   endtask
 
+  // ACCESS SERVER
+  bit access_request;
+  bit access_write;
+  logic [7:0] access_address;
+  logic [7:0] access_data;
+  logic [7:0] access_read_data;
+  bit access_error;
+
+  initial begin
+    access_request = 1'b0;
+    forever begin
+      bit received;
+      logic [31:0] frame;
+      int resets;
+      longint delay;
+      longint expected_delay;
+      wait (access_request);
+      if (out_frames.size() != 0) fail($sformatf("unexpected ring frame %08h", out_frames[0]));
+      resets = core_resets + ring_resets;
+      ring_send(header_of(access_write ? KIND_WRITE : KIND_READ, 0), access_address, access_data, 8'h00);
+      ring_wait_frame(RESPONSE_CYCLES, received, frame);
+      if (!received) fail($sformatf("no response to the access of register %02h", access_address));
+      check_response(frame, access_address);
+      if (access_write && frame[15:8] !== access_data) fail($sformatf("response %08h to a write of %02h does not echo it", frame, access_data));
+      if (!access_write && frame[1] && frame[15:8] !== 8'h00) fail($sformatf("response %08h to a read with the error flag carries data", frame));
+
+      // RESPONSE TIME
+      delay = frame_cycle - frame_sample_cycle;
+      if (access_write && access_address == REG_STATUS_CMD && access_data == 8'd4) expected_delay = -1;
+      else if (access_write && access_address == REG_STATUS_CMD && !frame[1]) expected_delay = STATUS_RESPONSE;
+      else expected_delay = REGISTER_RESPONSE;
+      if (response_trace) $display("response to %02h after %0d ring cycles, error %0d", access_address, delay, frame[1]);
+      if (resets == core_resets + ring_resets && expected_delay >= 0 && delay != expected_delay) begin
+        fail($sformatf("response to register %02h after %0d ring cycles, expected %0d", access_address, delay, expected_delay));
+      end
+
+      access_read_data = frame[15:8];
+      access_error = frame[1];
+      access_request = 1'b0;
+    end
+  end
+
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [7:0] data,
                              output logic [7:0] read_data, output bit error);
-    bit received;
-    logic [31:0] frame;
-    if (out_frames.size() != 0) fail($sformatf("unexpected ring frame %08h", out_frames[0]));
-    ring_send(header_of(write ? KIND_WRITE : KIND_READ, 0), address, data, 8'h00);
-    ring_wait_frame(RESPONSE_CYCLES, received, frame);
-    if (!received) fail($sformatf("no response to the access of register %02h", address));
-    check_response(frame, address);
-    read_data = frame[15:8];
-    error = frame[1];
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_request = 1'b1;
+    wait (!access_request);
+    read_data = access_read_data;
+    error = access_error;
   endtask
 
   task automatic check_response(input logic [31:0] frame, input logic [7:0] address);
-    if (frame[31:30] != KIND_RESPONSE) fail($sformatf("ring frame %08h is not a response", frame));
+    if (frame[31:24] != header_of(KIND_RESPONSE, 0)) fail($sformatf("ring frame %08h is not a response with hop count 0", frame));
     if (frame[23:16] != address) fail($sformatf("response %08h carries the wrong address, expected %02h", frame, address));
-    if (frame[0] !== 1'b1) fail($sformatf("response %08h for register %02h is not marked done", frame, address));
+    if (frame[7:0] !== 8'h01 && frame[7:0] !== 8'h03) fail($sformatf("response %08h for register %02h is not marked done", frame, address));
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [7:0] data);
@@ -470,7 +571,12 @@ module dce_tb;
       ready_quiet = 1'b0;
       enable_forbid = 1'b0;
     end
+    if (address == REG_CTRL && !data[0]) begin
+      ctrl_off_pending = 1'b1;
+      enable_off_count++;
+    end
     ring_access(1'b1, address, data, unused, error);
+    ctrl_off_pending = 1'b0;
     if (error) fail($sformatf("write of %02h to register %02h carried the error flag", data, address));
     if (address == REG_CTRL) begin
       enable_set = data[0];
@@ -600,14 +706,18 @@ module dce_tb;
   endtask
 
   // RESETS
+  int core_resets;
+  int ring_resets;
+
   task automatic core_reset_pulse(input int cycles);
+    core_resets++;
     core_reset_active = 1'b1;
     source_abort = 1'b1;
     #0.2;
     core_rst_n = 1'b0;
     for (int count = 0; count < cycles; count++) begin
       @(posedge core_clk);
-      if (count == 12) ready_quiet = 1'b1;
+      if (count == 5) ready_quiet = 1'b1;
     end
     #0.2;
     core_rst_n = 1'b1;
@@ -619,6 +729,7 @@ module dce_tb;
   endtask
 
   task automatic ring_reset_pulse(input int cycles);
+    ring_resets++;
     ring_reset_active = 1'b1;
     #0.3;
     ring_rst_n = 1'b0;
@@ -1140,8 +1251,6 @@ module dce_tb;
 
   // RUN: BOTH RESETS
   task automatic run_resets();
-    logic [7:0] data;
-    bit error;
     start_up();
     start_cyclic(-1, 0);
     reg_write(REG_CTRL, 8'h01);
@@ -1283,6 +1392,15 @@ module dce_tb;
     junk_left = 0;
     offer_junk = 1'b0;
     image_queue.delete();
+    complete_queue.delete();
+    skip_queue.delete();
+    epoch_queue.delete();
+    enable_off_count = 0;
+    ctrl_off_pending = 1'b0;
+    core_resets = 0;
+    ring_resets = 0;
+    frame_cycle = 0;
+    previous_end = -1;
     monitor_on = 1'b0;
     window_open = 1'b0;
     window_image = 0;
@@ -1315,6 +1433,8 @@ module dce_tb;
 
     // PLUSARGS
     ring_trace = $test$plusargs("ring_trace");
+    start_trace = $test$plusargs("start_trace");
+    response_trace = $test$plusargs("response_trace");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = seed;

@@ -1,0 +1,47 @@
+name,figure,value
+dce,bench_ontimes_per_cycle,64
+dce,bench_traffic_end_ns,21820.5
+dce,bench_traffic_start_ns,18924.6
+dce,cell_area_um2,1965.08
+dce,core_area_um2,92527.1
+dce,die_area_um2,95446.8
+dce,excepted_endpoints,128
+dce,exceptions,9
+dce,hold_slack_ns,0.007674
+dce,max_delays_ns,10.943
+dce,period_ns,0.943
+dce,power_mw,107.978
+dce,setup_slack_ns,0.07765
+dce,synth_cells,5115
+dce,timed_endpoints,10898
+dce,wire_length_um,284700
+dce_lane,bench_ontimes_per_cycle,64
+dce_lane,bench_traffic_end_ns,21820.5
+dce_lane,bench_traffic_start_ns,18924.6
+dce_lane,cell_area_um2,3546.6
+dce_lane,core_area_um2,12214.5
+dce_lane,die_area_um2,12720.3
+dce_lane,excepted_endpoints,0
+dce_lane,exceptions,1
+dce_lane,hold_slack_ns,0.009424
+dce_lane,period_ns,0.943
+dce_lane,power_mw,16.7073
+dce_lane,setup_slack_ns,0.038718
+dce_lane,synth_cells,22070
+dce_lane,timed_endpoints,17136
+dce_lane,wire_length_um,138349
+dce_x,bench_ontimes_per_cycle,64
+dce_x,bench_traffic_end_ns,21820.5
+dce_x,bench_traffic_start_ns,18924.6
+dce_x,cell_area_um2,1672.19
+dce_x,core_area_um2,8981.28
+dce_x,die_area_um2,9395.35
+dce_x,excepted_endpoints,0
+dce_x,exceptions,1
+dce_x,hold_slack_ns,0.005099
+dce_x,period_ns,0.943
+dce_x,power_mw,36.7738
+dce_x,setup_slack_ns,0.033001
+dce_x,synth_cells,8436
+dce_x,timed_endpoints,12618
+dce_x,wire_length_um,97425.7
