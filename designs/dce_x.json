@@ -62,13 +62,17 @@
       "tests/cases/stagger8_blank.hex",
       "tests/cases/stagger8_raster.hex",
       "tests/cases/stagger8_setup.hex",
-      "tests/cases/tags_script.hex"
+      "tests/cases/tags_script.hex",
+      "tests/cases/trims_blank.hex",
+      "tests/cases/trims_raster.hex",
+      "tests/cases/trims_setup.hex"
     ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=stagger1",
       "+test=stagger8",
+      "+test=trims",
       "+test=stalls +seed=3",
       "+test=ring",
       "+test=tags",

@@ -1455,6 +1455,7 @@ module dce_tb;
     case (test_name)
       "stagger1", "core_reset": case_name = "stagger1";
       "stagger8": case_name = "stagger8";
+      "trims": case_name = "trims";
       default: case_name = "mixed";
     endcase
     load_case();
@@ -1464,6 +1465,7 @@ module dce_tb;
     case (test_name)
       "workload": run_traffic(12, 0, 1'b1);
       "stagger1", "stagger8": run_traffic(4, 0, 1'b0, 1'b1);
+      "trims": run_traffic(2, 0, 1'b0);
       "stalls": run_traffic(4, 30 + seed % 40, 1'b0);
       "ring": run_ring();
       "tags": run_tags();

@@ -103,6 +103,16 @@ def edge_map():
     return commands
 
 
+def trim_map():
+    """Every trim at every position: row b takes trim b - 32. The beamlets are
+    weak with a small fraction, so residuals saturate, every pixel spills into
+    its neighbours, and most commands pass Cmax, which the on-time then shows."""
+    commands = [(4, 0, 0, make_entry(GOOD, 0))]
+    for b in range(64):
+        commands.append((3, b, 0, make_entry(WEAK, b - 32, 4 + b)))
+    return commands
+
+
 def order_writes(commands):
     """Fills first, then writes grouped by entry and row to save register writes."""
     fills = [command for command in commands if command[0] != 1]
@@ -125,6 +135,7 @@ CASES = {
     "mixed": (4, mixed_map, (heavy_image(1), random_image(2), gradient_image(3))),
     "stagger1": (1, edge_map, (heavy_image(11), random_image(12))),
     "stagger8": (8, edge_map, (heavy_image(11), random_image(12))),
+    "trims": (3, trim_map, (heavy_image(21), random_image(22))),
 }
 
 
