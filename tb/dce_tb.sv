@@ -1456,6 +1456,7 @@ module dce_tb;
       "stagger1", "core_reset": case_name = "stagger1";
       "stagger8": case_name = "stagger8";
       "trims": case_name = "trims";
+      "dense": case_name = "dense";
       default: case_name = "mixed";
     endcase
     load_case();
@@ -1466,6 +1467,7 @@ module dce_tb;
       "workload": run_traffic(12, 0, 1'b1);
       "stagger1", "stagger8": run_traffic(4, 0, 1'b0, 1'b1);
       "trims": run_traffic(2, 0, 1'b0);
+      "dense": run_traffic(2, 0, 1'b0);
       "stalls": run_traffic(4, 30 + seed % 40, 1'b0);
       "ring": run_ring();
       "tags": run_tags();

@@ -113,6 +113,18 @@ def trim_map():
     return commands
 
 
+def dense_map():
+    """Every position has a dead, a stuck-on and a weak beamlet, each in another row."""
+    weak = (make_entry(WEAK, -9, 40), make_entry(WEAK, 17, 127), make_entry(WEAK, 0, 128), make_entry(WEAK, 31, 230))
+    commands = [(4, 0, 0, make_entry(GOOD, 0))]
+    for k in range(64):
+        row = (5 * k) % 64
+        commands.append((1, row, k, make_entry(DEAD)))
+        commands.append((1, (row + 21) % 64, k, make_entry(STUCK)))
+        commands.append((1, (row + 42) % 64, k, weak[k % 4]))
+    return commands
+
+
 def order_writes(commands):
     """Fills first, then writes grouped by entry and row to save register writes."""
     fills = [command for command in commands if command[0] != 1]
@@ -136,6 +148,7 @@ CASES = {
     "stagger1": (1, edge_map, (heavy_image(11), random_image(12))),
     "stagger8": (8, edge_map, (heavy_image(11), random_image(12))),
     "trims": (3, trim_map, (heavy_image(21), random_image(22))),
+    "dense": (5, dense_map, (heavy_image(41), random_image(42))),
 }
 
 
