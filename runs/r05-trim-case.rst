@@ -20,3 +20,9 @@ stuck at 1), although the model gives that position commands up to 374 at
 trims -32 to -3, where the table should give 255 and the mutant a lower
 limit. The cause was not found in this session, so the row stays open in
 ``signoff/pending``. Every other check of the lane passes on this run.
+
+The run does observe the table. A hand-made fault in a scratch copy, which
+gives every trim below 17 the limit of trim 17, fails ``test=trims`` alone
+(``blank row mismatch ... position 0: got 251, expected 255``) while the
+other nine runs pass. The drawn survivors are single compares of the table as
+synthesis reads it, and which trims they change was not worked out.
