@@ -53,6 +53,9 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/dense_blank.hex",
+      "tests/cases/dense_raster.hex",
+      "tests/cases/dense_setup.hex",
       "tests/cases/mixed_blank.hex",
       "tests/cases/mixed_raster.hex",
       "tests/cases/mixed_setup.hex",
@@ -74,11 +77,13 @@
       "+test=stagger8",
       "+test=trims",
       "+test=stalls +seed=3",
+      "+test=stalls +seed=23",
       "+test=ring",
       "+test=tags",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=dense"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_x"

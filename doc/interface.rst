@@ -156,8 +156,8 @@ byte   content
 3      status: 0 in a request; in a response [0] done, [1] error
 ====== ========================================================================
 
-In a response, byte 2 carries the read data of a read, echoes the written
-value of a write, and is 0 with the error flag. Byte 3 of a response is
+In a response, byte 2 carries the read data of a read and echoes the
+written value of a write, refused or not. A refused read returns 0. Byte 3 of a response is
 always done, with bit 1 set on error. Its hop count is 0.
 
 A node takes a request whose hop count is 0. It forwards every other frame,
@@ -199,7 +199,8 @@ addr   name           acc  content
 ====== ============== ==== ===========================================================
 
 Every register is cleared by the core reset. A refused access changes no
-register but ERROR.REFUSED. An access that meets the core reset gets the
+register but ERROR.REFUSED, which only refused STAGGER and status commands
+and bad STATUS_CMD values set. Unused register bits read 0. An access that meets the core reset gets the
 error flag and sets nothing. STAGGER and the status registers can be read at
 any time. WINDOW_ACTIVE is X's ``cfg_busy``. CLAMPS counts clamped on-times,
 up to 64 a row. ERROR.TAG is set by every discarded beat, and ERROR.CLAMP by

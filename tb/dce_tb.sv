@@ -356,7 +356,6 @@ module dce_tb;
     epoch = epoch_queue.pop_front();
     expected = complete + START_LATENCY;
     if (previous_end >= 0 && previous_end + 1 > expected) expected = previous_end + 1;
-    if (start_trace) $display("window start %0d after its tile, %0d after the last window", core_cycle - complete, core_cycle - previous_end);
     if (!skip && epoch == enable_off_count && core_cycle != expected) begin
       fail($sformatf("window started %0d cycles after its last beat and %0d after the previous window, expected %0d",
                      core_cycle - complete, core_cycle - previous_end, expected - complete));
@@ -412,8 +411,6 @@ module dce_tb;
   longint out_cycles [$];
 
   bit ring_trace;
-  bit start_trace;
-  bit response_trace;
 
   always @(posedge ring_clk) begin
     if (ring_trace && (ring_in_valid || ring_out_valid)) begin
@@ -536,7 +533,6 @@ module dce_tb;
       if (access_write && access_address == REG_STATUS_CMD && access_data == 8'd4) expected_delay = -1;
       else if (access_write && access_address == REG_STATUS_CMD && !frame[1]) expected_delay = STATUS_RESPONSE;
       else expected_delay = REGISTER_RESPONSE;
-      if (response_trace) $display("response to %02h after %0d ring cycles, error %0d", access_address, delay, frame[1]);
       if (resets == core_resets + ring_resets && expected_delay >= 0 && delay != expected_delay) begin
         fail($sformatf("response to register %02h after %0d ring cycles, expected %0d", access_address, delay, expected_delay));
       end
@@ -1433,8 +1429,6 @@ module dce_tb;
 
     // PLUSARGS
     ring_trace = $test$plusargs("ring_trace");
-    start_trace = $test$plusargs("start_trace");
-    response_trace = $test$plusargs("response_trace");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = seed;
