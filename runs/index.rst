@@ -22,4 +22,7 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 3     dce           sign-off  +71.4        0         +12.7             0     1,897
 4     dce           sign-off  +77.7        0         +7.7              0     1,965         `top grid at half pitch <r04-top-grid.rst>`_
 5     dce_lane      sign-off  +38.7        0         +9.4              0     3,547         `lane with the trim case <r05-trim-case.rst>`_
+6     dce_x         sign-off  +33.0        0         +5.1              0     1,672         `twelve bench runs <r06-twelve-runs.rst>`_
+6     dce_lane      sign-off  +38.7        0         +9.4              0     3,547
+6     dce           sign-off  +77.7        0         +7.7              0     1,965
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
