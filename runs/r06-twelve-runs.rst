@@ -40,3 +40,7 @@ to 25 of 30 (83.3%, at least 85%), which stays open::
 
 Top figures of this run: setup +77.7 ps, hold +7.7 ps, IR drop 1.49%, every
 other check passed.
+
+A last run of the top, with the stale row gone, gave the open verdict::
+
+    SIGNOFF OPEN dce (not signed off): 28 passed; open: mutants
