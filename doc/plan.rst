@@ -103,6 +103,9 @@ Corner turn
 
 The corner turn puts raster rows into exposure-row order through eight
 two-port banks of 128 x 64 bits (fakeregfile_128x64), two tiles deep.
+The tile parity is 0 for the first tile that X takes after a core reset and
+alternates from tile to tile. A window carries the parity of its tile to the
+lanes (``share_parity``), which address their residual files with it.
 
 A bank word holds 4 raster rows x 2 raster columns. Word (m, n), with row
 group m = v div 4 (0 to 15) and column pair n = u div 2 (0 to 31), holds the
@@ -176,6 +179,10 @@ Residual and spill
 
 Each pixel has an 8-bit signed residual R, kept for the passes that follow
 in time. sat8(x) limits x to -128 to 127, and trunc(x) rounds toward zero.
+A lane keeps R in two register files (positions 0-7 and 8-15) at address
+{tile parity, u}. The row's first pass reads no residual word: the files'
+read enable stays low at that pass's c0, and R is taken as 0 without a read.
+Only the later passes of a row read the word that the pass before wrote.
 
 Phase 1, for the pass's share s:
 

@@ -50,3 +50,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_ontimes_per_cycle"
 min = 64
+
+# Outline at RTL freeze: the partitions, bands and channels give a die of
+# 482.3 x 197.9 um (2.44:1).
+[[goal]]
+figure = "die_area_um2"
+max = 96000

@@ -24,3 +24,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 47% utilization gives a die of 82.9 x 153.4 um.
+[[goal]]
+figure = "die_area_um2"
+max = 12800

@@ -23,3 +23,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 45% utilization gives a die of 97.2 x 96.7 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9450
