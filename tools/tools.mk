@@ -15,6 +15,8 @@ EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE_TOOL) --version 2>/dev/null | head 
 # ROUTER
 # The layout flow runs its OpenROAD scripts on this executable.
 ROUTER_EXE := $(shell sh -c 'command -v $(ROUTER_TOOL)')
+# Settings of this router that OpenROAD lacks, sourced by the flow after each load
+ROUTER_SETTINGS := tools/router_settings.tcl
 
 # SYNTHESIS
 # $(call synthesize,top,output folder,sdc,black boxes,extra liberty,reset ports,sources)

@@ -1,0 +1,20 @@
+# Settings of the router executable (laypnr) that OpenROAD does not have. The
+# layout flow sources this file after each design load, through
+# FLOW_ROUTER_SETTINGS from tools.mk, and it reads the level's repair policy
+# (hold_pad_met, noise_repair) from the flow's setup.
+#
+# hold_pad_met 0: repair_timing -hold -hold_missed_only keeps nothing in hand at
+# ends that already meet the hold margin.
+# noise_repair 0: set_signoff_parts -noise_cures 0 ends the buffering of long
+# wires that neighbours may throw (resets, inputs of blocks, wires between
+# hardened blocks), which the router does even without a sign-off aim.
+if {$::hold_pad_met} {
+  set ::hold_repair_options {}
+} else {
+  set ::hold_repair_options {-hold_missed_only}
+}
+# With noise_repair 1 the router's default stands; the setting is kept in the
+# database, so a level that turns it off does so from its first stage on.
+if {!$::noise_repair} {
+  set_signoff_parts -noise_cures 0
+}
