@@ -22,16 +22,16 @@ define flow_stamp
 	@rm -f $@.new
 endef
 
-flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
   FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).func.sdc SDC_SCAN_ENABLE_FREE=1
 
 # Scripts that each stage sources
-flow_scripts_floorplan = flow/lib/common.tcl flow/lib/grid.tcl flow/lib/macros.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
-flow_scripts_place = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
-flow_scripts_cts = flow/lib/common.tcl flow/lib/clock.tcl flow/lib/macros.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
-flow_scripts_route = flow/lib/common.tcl flow/$(1)/setup.tcl
-flow_scripts_final = flow/lib/common.tcl flow/lib/grid.tcl flow/$(1)/setup.tcl
-flow_scripts_views = flow/lib/common.tcl flow/$(1)/setup.tcl
+flow_scripts_floorplan = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/grid.tcl flow/lib/macros.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+flow_scripts_place = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+flow_scripts_cts = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/clock.tcl flow/lib/macros.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+flow_scripts_route = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/$(1)/setup.tcl
+flow_scripts_final = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/grid.tcl flow/$(1)/setup.tcl
+flow_scripts_views = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/$(1)/setup.tcl
 
 flow_run = $(call flow_env,$(1)) $(ROUTER_EXE) -no_init -exit flow/steps/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
   || { tail -20 build/$(1)/logs/$(2).log; exit 1; }

@@ -42,6 +42,16 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
+# Hold repair here repairs only ends below the margin. Padding ends that
+# already met it put two to four delay cells on each of the 512 on-time bits
+# into the output registers (2,624 of the 2,888 hold cells, leaving those ends
+# at +45 to +65 ps), for no slack that any check asks for.
+set hold_pad_met 0
+# The long wires between the partitions carry no crosstalk buffering: nothing
+# in the specification or sign-off bounds crosstalk, and those buffers (1,449
+# at placement and 5,910 at global route) took 50 ps of setup at global route.
+# Slew, capacitance and fanout repair stay as they are.
+set noise_repair 0
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_balance_buffer BUFx2_ASAP7_75t_SL

@@ -65,7 +65,27 @@ proc set_flow_rc {} {
 
 # DESIGN LOADING
 set_thread_count $::env(FLOW_THREADS)
+
+# Repair policy of a level, which its setup may change:
+# hold_pad_met 1 lets hold repair also pad ends that already meet the hold
+# margin; 0 repairs only ends below it. noise_repair 1 lets design repair
+# buffer long wires against crosstalk noise; 0 leaves electrical repair alone
+# (no limit of the specification or of sign-off bounds crosstalk).
+set hold_pad_met 1
+set noise_repair 1
 source [file join $flow_root $::env(FLOW_LEVEL) setup.tcl]
+
+# ROUTER SETTINGS
+# Options that belong to the router executable rather than to OpenROAD stand
+# in the file that FLOW_ROUTER_SETTINGS names, which the build's tool include
+# gives. It reads the policy above and sets hold_repair_options for
+# repair_timing -hold; run_router_settings runs it after each design load.
+set hold_repair_options {}
+proc run_router_settings {} {
+  if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(FLOW_ROUTER_SETTINGS)]
+  }
+}
 
 proc load_netlist {} {
   read_physical
@@ -73,6 +93,7 @@ proc load_netlist {} {
   read_verilog $::env(FLOW_NETLIST)
   link_design $::env(FLOW_LEVEL)
   read_constraints
+  run_router_settings
 }
 
 proc load_stage {stage {corners {ss ff}}} {
@@ -80,6 +101,7 @@ proc load_stage {stage {corners {ss ff}}} {
   read_timing $corners
   read_db [file join $::env(FLOW_BUILD) $stage.odb]
   read_constraints
+  run_router_settings
 }
 
 proc read_constraints {} {
@@ -165,7 +187,7 @@ proc save_stage {stage {def 0}} {
 proc repair_hold {margin} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_dont_use $delay_cells
 }
 
