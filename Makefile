@@ -4,6 +4,7 @@ LEVELS := $(PARTITIONS) dce
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: lint model-test bench signoff FORCE
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))

@@ -1,8 +1,11 @@
 # DESIGN
 set macro_masters {dce_x dce_lane}
 set block_views {}
+# The partitions' views come from the base revision's build unless
+# FLOW_PARTITION_BUILD names another revision's.
+set partition_build [expr {[info exists ::env(FLOW_PARTITION_BUILD)] ? $::env(FLOW_PARTITION_BUILD) : "build"}]
 foreach partition $macro_masters {
-  set views [file join build $partition views]
+  set views [file join $partition_build $partition views]
   dict set block_views $partition lef [file join $views $partition.lef]
   foreach corner {ss tt ff} {
     dict set block_views $partition lib_$corner [file join $views ${partition}_$corner.lib]
