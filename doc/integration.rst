@@ -8,24 +8,36 @@ budgets are derived in the specification (Dhole-DCE specification).
 Hand-off views
 --------------
 
-``make layout`` and ``make views-dce_lane views-dce_x`` build every view
-under ``build/``. Nothing of it is committed.
+``make handoff`` builds the views of every level under
+``build/handoff/REVISION/LEVEL/``, from the routed layouts that ``make
+layout`` makes (and makes first if they are out of date). Nothing of it is
+committed. Each level's folder holds:
 
 ============================ ===================================================
 view                         file
 ============================ ===================================================
-GDS                          ``build/LEVEL/final.gds``
-routed database and DEF      ``build/LEVEL/final.odb``, ``build/LEVEL/final.def``
-netlist                      ``build/LEVEL/final.v`` (``final_pg.v`` with supplies)
-partition abstracts          ``build/dce_x/views/dce_x.lef``, ``build/dce_lane/views/dce_lane.lef``
-partition Liberty            ``build/PARTITION/views/PARTITION_{ss,tt,ff}.lib``
-parasitics                   the sign-off run's extraction, ``build/signoff/LEVEL/parasitics/``
-constraints                  ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+routed database and DEF      ``final.odb``, ``final.def``
+GDS                          ``final.gds`` (the top's holds the partitions' GDS)
+netlist                      ``final.v``, and ``final_pg.v`` with supplies
+parasitics                   ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+constraints                  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+abstract                     ``views/LEVEL.lef``
+timing views                 ``views/LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+pin order                    ``LEVEL.pins``: edge, order along it, name,
+                             direction, layer and centre of every signal pin
 ============================ ===================================================
 
-Each partition's Liberty view is written in a session with one corner loaded,
-from its SDC without the driving cell, so that the top's own drivers time its
-inputs.
+* The kit has one extraction rules file, so the three SPEF files hold one
+  extraction of the routed layout, with the platform's via resistance.
+* The SDC files are the project's constraints (``constraints/LEVEL.MODE.sdc``)
+  as the timer reads them on the routed layout with its clock tree. The port
+  budgets there count from the mean clock arrival at the level's registers;
+  in the written files that reference is a register's clock pin of this
+  layout, so they need none of the project's Tcl. The reasons for each
+  exception are in the project's constraints, not in the written files.
+* Each Liberty view is written in a session with one corner loaded, from the
+  level's SDC without its driving cell, so that the instantiating level's own
+  drivers time the inputs.
 
 Placing the block
 -----------------
