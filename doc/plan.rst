@@ -506,7 +506,16 @@ ECO provisions
   registered state and w[7], with spare gates beside the residual clamp and
   spill logic.
 * ECO 2 (X). The remainder select is a per-position constant in the splitter.
-  New flops join existing clock leaves and scan chains.
+  New flops join existing clock leaves and scan chains. ECO 2 needs no
+  flops: the share of position k, floor(d / 4) + (p == k mod 4 ? d mod 4 :
+  0), depends only on the row's dose and pass, which the same registers hold
+  in the same cycle as before, and k is a constant of the position. The
+  change picks one of four decodes of the pass where there was one, and
+  holds no state. A registered decode would serve timing alone, and timing
+  does not need one (the pass register to the share registers keeps over
+  100 ps of setup slack at SS with the decodes built from spare gates beside
+  the share registers; the ECO's run record gives the figures). The
+  estimate of two flops is withdrawn.
 * Spare gates are placed after global placement with their inputs tied, at
   most 300 cells a master. Spare flops are placed before the clock tree, with
   their clock on the register tree, D tied and a place in a scan chain.
