@@ -101,8 +101,11 @@ $(addprefix early-,$(LEVELS)): early-%: FORCE
 	$(MAKE) $(call early_input,$*)
 	signoff run signoff/$*.toml --early $(call early_input,$*)
 
+# SIGNOFF_ARGS passes options such as --record or -j to each whole run.
+SIGNOFF_ARGS ?=
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
 # One level at a time, partitions first, since the top's check reads their results.
 signoff:
