@@ -182,9 +182,12 @@ Second review
        while the load is on its way.
      - medium
      - Idle requires ENABLE 0 as well as an empty engine.
-     - bench ``test=ring`` refuses status commands while a window runs. A
-       directed case with ENABLE set and no window is not in the bench yet,
-       and is listed as open
+     - bench ``test=ring``: status commands are refused while a window runs,
+       and, with ENABLE set, the source paused and the pipelines drained, a
+       status command at each offset from 25 cycles before to 24 cycles after
+       the next tile's first beat, and again around its window start, is
+       refused with ERROR.REFUSED, writes nothing, and every window is
+       compared with the model
    * - R4
      - Tile 5 loses its last beat. The first beat of tile 6 is discarded, the
        second is taken as a tile start, and the rest of tile 6 is lost. After

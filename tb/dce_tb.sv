@@ -44,6 +44,17 @@ module dce_tb;
   localparam int REGISTER_RESPONSE = 9;     // ring cycles from a request header to its response
   localparam int STATUS_RESPONSE = 10;
   localparam int START_LATENCY = 20;        // last beat taken to the first blank row
+  // STATUS SWEEP TIMING
+  // A frame's register access crosses to the core at ring edge REQUEST_RING_EDGE after the
+  // edge that drives the frame's first byte. A beat that the source holds and releases just
+  // after core edge ACCESS_ALIGN + d, counted from the first core edge after that ring edge,
+  // is written (beat 0) or starts the window (beat 255) d core cycles after the access is
+  // executed. Both numbers were measured on the RTL; they place the sweep, and no check
+  // depends on them.
+  localparam int REQUEST_RING_EDGE = 5;
+  localparam int ACCESS_ALIGN = 1;
+  localparam int ENABLED_FIRST_OFFSET = -25;  // the sweeps of status commands with ENABLE set
+  localparam int ENABLED_OFFSETS = 50;
   localparam int ENABLE_SETTLE = 20;        // core cycles from the CTRL response to a quiet input
 
   // PORTS
@@ -109,6 +120,19 @@ module dce_tb;
   longint core_cycle;
   longint ring_cycle;
   int random_state;
+  bit monitor_on;                           // the blanking monitor checks every cycle
+  int core_resets;                          // core reset pulses applied
+  int ring_resets;
+
+  // ADDRESS LISTS AND SWEEPS
+  logic [7:0] unused_addresses [10];
+  logic [7:0] read_only_addresses [10];
+  logic [7:0] bad_commands [4];
+  int sweep_count;
+  int sweep_step;
+  int power_up_wait;
+
+  logic [15:0] status_map [64][64];         // status entries as the case's commands leave them
 
   // FAILURE
   bit failed;
@@ -127,6 +151,8 @@ module dce_tb;
 
   // CLOCKS
   real period_ns;
+  realtime core_edge_time;                  // last rising edge of each clock
+  realtime ring_edge_time;
   int core_high_ps;
   int core_low_ps;
 
@@ -138,6 +164,7 @@ module dce_tb;
     core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
     forever begin
       #(core_low_ps / 1000.0) core_clk = 1'b1;
+      core_edge_time = $realtime;
       #(core_high_ps / 1000.0) core_clk = 1'b0;
     end
   end
@@ -146,7 +173,10 @@ module dce_tb;
   initial begin
     ring_clk = 1'b0;
     #3.3;
-    forever #5 ring_clk = ~ring_clk;
+    forever begin
+      #5 ring_clk = ~ring_clk;
+      if (ring_clk) ring_edge_time = $realtime;
+    end
   end
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
@@ -190,6 +220,7 @@ module dce_tb;
   int next_tag;
   int next_image;
   int junk_left;                            // beats to send that start no tile
+  int hold_beat;                            // the source offers no beat of this index until it is -1
   bit offer_junk;
   int image_queue [$];
   longint complete_queue [$];               // cycle in which the last beat of the tile was taken
@@ -266,7 +297,8 @@ module dce_tb;
     if (!tile_loaded && !source_hold && source_run) load_tile();
     if (raster_valid && !raster_ready && (tile_loaded || offer_junk) && !core_reset_active) begin
       raster_valid <= 1'b1;
-    end else if (tile_loaded && source_run && !source_hold && !core_reset_active && next_random(100) >= source_gap) begin
+    end else if (tile_loaded && source_run && !source_hold && !core_reset_active && tile_beat != hold_beat
+                 && next_random(100) >= source_gap) begin
       offer_junk = 1'b0;
       raster_valid <= 1'b1;
       raster_data <= raster_words[tile_image * TILE_BEATS + tile_beat];
@@ -295,7 +327,6 @@ module dce_tb;
   end
 
   // BLANKING MONITOR
-  bit monitor_on;
   bit window_open;
   int window_image;
   int window_row;
@@ -702,9 +733,6 @@ module dce_tb;
   endtask
 
   // RESETS
-  int core_resets;
-  int ring_resets;
-
   task automatic core_reset_pulse(input int cycles);
     core_resets++;
     core_reset_active = 1'b1;
@@ -1146,6 +1174,118 @@ module dce_tb;
     reg_write(REG_CTRL, 8'h01);
     wait_exposed(4000);
     check_counters(0, 8'h00);
+    enabled_status_checks();
+  endtask
+
+  // STATUS COMMANDS WITH ENABLE SET (RING RUN)
+  // With ENABLE set the engine is never idle, even when the source pauses and the
+  // pipelines drain, so every status command is refused: nothing is written, the
+  // response carries the error flag and ERROR.REFUSED is set. Each attempt lets the
+  // engine drain with ENABLE set, holds the next tile at one beat, sends a status
+  // command and releases the beat so that the beat's write (beat 0) or the window start
+  // (beat 255) comes a given number of core cycles after the command reaches the
+  // registers, one attempt for each offset of a sweep. The commands write the probe
+  // entry, fill its row, fill every row, or read the entry, in turn. Every window is
+  // compared with the model, so a command that wrote the status RAM shows.
+  task automatic status_meets_tile(input int beat, input int first_offset, input int offsets);
+    logic [7:0] commands [4];
+    logic [7:0] unused;
+    bit error;
+    commands = '{8'd1, 8'd3, 8'd4, 8'd2};
+    for (int offset = first_offset; offset < first_offset + offsets; offset++) begin
+      int command;
+      command = commands[(offset - first_offset) % 4];
+      wait_exposed(4000);
+      reg_expect(REG_STATE, 8'h00, " (ENABLE set and the pipelines drained)");
+      hold_beat = beat;
+      start_cyclic(1, 0);
+      while (!(tile_loaded && tile_beat == beat && !raster_valid)) @(posedge core_clk);
+      frame_started = 1'b0;
+      fork
+        ring_access(1'b1, REG_STATUS_CMD, 8'(command), unused, error);
+        begin
+          realtime period;
+          realtime request_edge;
+          realtime core_edge;
+          wait (frame_started);
+          period = (core_low_ps + core_high_ps) / 1000.0;
+          request_edge = ring_edge_time + REQUEST_RING_EDGE * 10.0;
+          core_edge = core_edge_time + period * (1.0 + $floor((request_edge - core_edge_time) / period));
+          if (core_edge + period * (offset + ACCESS_ALIGN) <= $realtime) fail($sformatf("offset %0d lies before the frame", offset));
+          #(core_edge + period * (offset + ACCESS_ALIGN) + 0.1 - $realtime);
+          hold_beat = -1;
+        end
+      join
+      if (!error) begin
+        fail($sformatf("status command %0d with ENABLE set was not refused (beat %0d, offset %0d)", command, beat, offset));
+      end
+      reg_expect(REG_ERROR, ERROR_REFUSED, " after a status command with ENABLE set");
+      reg_write(REG_ERROR, ERROR_REFUSED);
+    end
+  endtask
+
+  // CORE RESET IN A WINDOW (CORE RESET RUN)
+  // A core reset in a window of tile parity 1 (an odd number of windows since the last
+  // core reset), while X reads the corner turn and the next tile is written. The engine
+  // is then idle: STATE reads IDLE in the first access, STAGGER and a status read are
+  // taken, a status read is refused once ENABLE is set, and the next tiles, from tile
+  // parity 0, are compared with the model.
+  task automatic reset_in_window(input int row);
+    start_cyclic(-1, 0);
+    if (!enable_set) reg_write(REG_CTRL, 8'h01);
+    while (!(window_open && windows_done % 2 == 1 && window_row >= row)) @(posedge core_clk);
+    stop_source();
+    core_reset_pulse(CORE_RESET_CYCLES);
+    send_immediate = 1'b1;
+    reg_expect(REG_STATE, STATE_IDLE, $sformatf(" (first access after a core reset at window row %0d)", row));
+    reg_expect(REG_CTRL, 8'h00, " (CTRL after a core reset)");
+    reg_expect(REG_ERROR, 8'h00, " (ERROR after a core reset)");
+    configure();
+    reg_write(REG_STATUS_ROW, 8'd63);
+    reg_write(REG_STATUS_POS, 8'(probe_position));
+    reg_write(REG_STATUS_CMD, 8'd2);
+    reg_expect(REG_STATUS_LO, probe_original[7:0], " (status read after a core reset)");
+    reg_expect(REG_STATUS_HI, probe_original[15:8], " (status read after a core reset)");
+    reg_write(REG_CTRL, 8'h01);
+    reg_write_refused(REG_STATUS_CMD, 8'd2);
+    reg_expect(REG_ERROR, ERROR_REFUSED, " after a status read with ENABLE set");
+    reg_write(REG_ERROR, ERROR_REFUSED);
+    start_cyclic(3, 0);
+    wait_exposed(6000);
+    if (windows_done != 3) fail($sformatf("%0d windows after a core reset, expected 3", windows_done));
+    check_counters(0, 8'h00);
+  endtask
+
+  // The sweeps, then the status RAM read back once the engine is idle.
+  task automatic enabled_status_checks();
+    logic [15:0] entry;
+    reg_write(REG_STATUS_ROW, 8'd63);
+    reg_write(REG_STATUS_POS, 8'(probe_position));
+    reg_write(REG_STATUS_LO, probe_replacement[7:0]);
+    reg_write(REG_STATUS_HI, probe_replacement[15:8]);
+    if (!enable_set) reg_write(REG_CTRL, 8'h01);
+    status_meets_tile(0, ENABLED_FIRST_OFFSET, ENABLED_OFFSETS);
+    status_meets_tile(TILE_BEATS - 1, ENABLED_FIRST_OFFSET, ENABLED_OFFSETS);
+    wait_exposed(4000);
+    reg_expect(REG_STATUS_LO, probe_replacement[7:0], " after refused status reads");
+    reg_expect(REG_STATUS_HI, probe_replacement[15:8], " after refused status reads");
+    check_counters(0, 8'h00);
+
+    // NOTHING WAS WRITTEN
+    reg_write(REG_CTRL, 8'h00);
+    wait_idle();
+    for (int index = 0; index < 3; index++) begin
+      int row;
+      int position;
+      row = index == 2 ? 0 : 63;
+      position = index == 0 ? probe_position : (probe_position + 17) % 64;
+      reg_write(REG_STATUS_ROW, 8'(row));
+      reg_write(REG_STATUS_POS, 8'(position));
+      reg_write(REG_STATUS_CMD, 8'd2);
+      entry = status_map[row][position];
+      reg_expect(REG_STATUS_LO, entry[7:0], $sformatf(" (entry %0d, %0d after refused commands)", row, position));
+      reg_expect(REG_STATUS_HI, entry[15:8], $sformatf(" (entry %0d, %0d after refused commands)", row, position));
+    end
   endtask
 
   // RUN: CORE RESET
@@ -1193,6 +1333,10 @@ module dce_tb;
     wait_exposed(6000);
     if (windows_done < 3) fail($sformatf("%0d windows after the last core reset, expected at least 3", windows_done));
     check_counters(0, 8'h00);
+
+    // CORE RESET IN A WINDOW
+    reset_in_window(40);
+    reset_in_window(253);
   endtask
 
   // RUN: RING RESET
@@ -1286,7 +1430,6 @@ module dce_tb;
   endtask
 
   // STATUS MAP COPY
-  logic [15:0] status_map [64][64];
 
   function automatic logic [7:0] status_low_at(input int row, input int position);
     return status_map[row][position][7:0];
@@ -1311,14 +1454,6 @@ module dce_tb;
       end
     end
   endfunction
-
-  // ADDRESS LISTS
-  logic [7:0] unused_addresses [10];
-  logic [7:0] read_only_addresses [10];
-  logic [7:0] bad_commands [4];
-  int sweep_count;
-  int sweep_step;
-  int power_up_wait;
 
   // CASE LOADING
   task automatic load_case();
@@ -1386,6 +1521,7 @@ module dce_tb;
     next_tag = 0;
     next_image = 0;
     junk_left = 0;
+    hold_beat = -1;
     offer_junk = 1'b0;
     image_queue.delete();
     complete_queue.delete();
@@ -1475,3 +1611,4 @@ module dce_tb;
   end
 
 endmodule
+

@@ -114,13 +114,16 @@ def trim_map():
 
 
 def dense_map():
-    """Every position has a dead, a stuck-on and a weak beamlet, each in another row."""
+    """Every position has a dead, a stuck-on and a weak beamlet, each in another row.
+    The good fill and every dead and stuck-on entry carry a non-zero weak fraction,
+    which the specification uses only in the weak state, so that a delivery that
+    takes w in another state shows in the on-times and counters."""
     weak = (make_entry(WEAK, -9, 40), make_entry(WEAK, 17, 127), make_entry(WEAK, 0, 128), make_entry(WEAK, 31, 230))
-    commands = [(4, 0, 0, make_entry(GOOD, 0))]
+    commands = [(4, 0, 0, make_entry(GOOD, 0, 0xA7))]
     for k in range(64):
         row = (5 * k) % 64
-        commands.append((1, row, k, make_entry(DEAD)))
-        commands.append((1, (row + 21) % 64, k, make_entry(STUCK)))
+        commands.append((1, row, k, make_entry(DEAD, 0, 128 + (37 * k) % 128)))
+        commands.append((1, (row + 21) % 64, k, make_entry(STUCK, 0, 255 - (29 * k) % 128)))
         commands.append((1, (row + 42) % 64, k, weak[k % 4]))
     return commands
 
