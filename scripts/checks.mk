@@ -5,11 +5,11 @@ CHECKS_TIMEOUT ?= 1800
 checks_platform = $(FLOW_HOME)/platforms/asap7
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew checks-force
+.PHONY: checks check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
 .SECONDEXPANSION:
 
 checks:
-	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use; do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # LEVELS
@@ -167,3 +167,25 @@ check-clock-slew:
 	@status=0; $(if $(slew_sessions),$(checks_make) $(slew_sessions) || status=$$?;) \
 	python3 scripts/clock_slew.py --sdc-dir $(CHECKS_SDC_DIR) --timing $(CHECKS)/timing --corners $(CHECKS_CORNERS) \
 	  --prior $$status --report $(CHECKS)/clock-slew.rpt || status=1; exit $$status
+
+# MEMORY USE
+# Every run of the top testbench on the RTL, with tb/regfile_check.sv bound to
+# the register file model: the residual files' tile parity and reads (the
+# first pass reads none), and the corner turn banks' parity. Sign-off's bench
+# may not reach inside the design, so the rule is held here. A run passes
+# when it ends in BENCH PASS with no error, and the check only when each of
+# the 8 residual files and 8 banks reported reads.
+memory_use_files = $(check_rtl) $(macro_models) $(call design_field,dce,["bench"]["files"]) tb/regfile_check.sv
+
+check-memory-use:
+	@mkdir -p $(CHECKS)/memory_use
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/dce.json"))["bench"]["plusargs"]))' > $(CHECKS)/memory_use/runs.txt
+	@status=0; run=0; { echo "memory use at the register file pins, every bench run on the RTL"; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(CHECKS)/memory_use/run$$run.log; \
+	  timeout $(CHECKS_TIMEOUT) $(call simulate,dce_tb,1,--timescale $(bench_timescale) $$plusargs +period_ns=$(bench_period),$(memory_use_files)) > $$log 2>&1; \
+	  sim=$$?; files=$$(grep -c '^regfile check: .* reads [1-9]' $$log); \
+	  if [ $$sim -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|regfile check: .*expected\|regfile check: .*no write\|regfile check: .*while the window' $$log && [ $$files -eq 16 ]; then \
+	    echo "  pass  $$plusargs ($$files files read)"; else echo "  FAIL  $$plusargs (exit $$sim, $$files files read, $$log)"; status=1; fi; \
+	done < $(CHECKS)/memory_use/runs.txt; [ $$status -eq 0 ] && echo PASS || echo FAIL; } | tee $(CHECKS)/memory-use.rpt; \
+	tail -1 $(CHECKS)/memory-use.rpt | grep -qx PASS

@@ -76,6 +76,12 @@ def main():
     registers = os.path.join(folder, "dce_regs.sv")
     doctor("rtl/dce_regs.sv", registers, r"^(\s*)enable_q <= 1'b0;", r"\1enable_q <= enable_q;")
     rtl = " ".join(registers if path == "rtl/dce_regs.sv" else path for path in files)
+    residual = os.path.join(folder, "dce_lane_residual.sv")
+    doctor("rtl/dce_lane_residual.sv", residual, r"assign read_enable = read_slot && !read_first;", "assign read_enable = read_slot;")
+    first_read_rtl = " ".join(residual if path == "rtl/dce_lane_residual.sv" else path for path in files)
+    staging = os.path.join(folder, "dce_x_staging.sv")
+    doctor("rtl/dce_x_staging.sv", staging, r"^(\s*)parity_2 <= read_parity;", r"\1parity_2 <= !read_parity;")
+    parity_rtl = " ".join(staging if path == "rtl/dce_x_staging.sv" else path for path in files)
 
     passed = [
         run("flat_timing", folder, arguments.makefile, "check-flat-timing", doctored_sdc),
@@ -84,6 +90,8 @@ def main():
         run("scan_cut", folder, arguments.makefile, "check-scan-shift", common + [f"CHECKS_NETLIST_dce_lane={cut}"]),
         run("scan_held", folder, arguments.makefile, "check-scan-shift", common + [f"CHECKS_NETLIST_dce_lane={held}"]),
         run("four_state", folder, arguments.makefile, "check-four-state", common + [f"CHECKS_RTL={rtl}"]),
+        run("first_read", folder, arguments.makefile, "check-memory-use", common + [f"CHECKS_RTL={first_read_rtl}"]),
+        run("lane_parity", folder, arguments.makefile, "check-memory-use", common + [f"CHECKS_RTL={parity_rtl}"]),
         run("clock_slew", folder, arguments.makefile, "check-clock-slew", doctored_sdc),
     ]
     return 0 if all(passed) else 1
