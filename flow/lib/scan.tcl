@@ -124,12 +124,20 @@ proc replace_scan_outputs {horizontal_layer vertical_layer spacing} {
   place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -min_distance $spacing
 }
 
+# A port's old net that still joins cells (where the netlist passed a
+# partition's chain output straight to the port, and that output now heads the
+# level's own chain) is renamed, so that no inner net carries the port's name:
+# a reader of the layout that joins nets by name would take it for the port.
 proc drive_scan_out {block index net} {
   set out_term [$block findBTerm "scan_out\[$index\]"]
   set old_net [$out_term getNet]
   $out_term disconnect
   if {$old_net ne "NULL"} {
     remove_idle_ties $old_net
+    if {[$block findNet "scan_out\[$index\]"] ne "NULL" && [[$block findNet "scan_out\[$index\]"] getId] == [$old_net getId]} {
+      $old_net rename "scan_link_$index"
+      puts "scan: the old net of scan_out\[$index\] goes on as scan_link_$index"
+    }
   }
   $out_term connect $net
 }
