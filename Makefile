@@ -11,7 +11,10 @@ include flow/handoff.mk
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
 # DESIGN FILES
-design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(value if isinstance(value, str) else " ".join(value))' designs/$(1).json)
+# DESIGNS names the folder of the design files, so that a revision built from
+# another tree can give its own.
+DESIGNS ?= designs
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(value if isinstance(value, str) else " ".join(value))' $(DESIGNS)/$(1).json)
 design_files = $(call design_field,$(1),["files"])
 macro_models := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
 
@@ -37,7 +40,7 @@ endef
 
 # SYNTHESIS
 synth_command = $(call synthesize,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,$(boxes_$(1)),$(views_$(1)),$(resets_$(1)),$(call design_files,$(1)))
-synth_inputs = designs/$(1).json $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl $(views_$(1))
+synth_inputs = $(DESIGNS)/$(1).json $(call design_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl $(views_$(1))
 
 $(BUILD)/%/synth.stamp: FORCE
 	$(call write_stamp,$(SYNTHESIS_VERSION) $(call synth_command,$*),$(call synth_inputs,$*))
@@ -58,12 +61,12 @@ model-test:
 # BENCH
 # Each run of the top testbench, as sign-off runs them, with the first clock's period added last.
 bench_files = $(call design_files,dce) $(macro_models) $(call design_field,dce,["bench"]["files"])
-bench_period = $(shell python3 -c 'import json; print(json.load(open("designs/dce.json"))["clocks"][0]["period_ns"])')
+bench_period = $(shell python3 -c 'import json; print(json.load(open("$(DESIGNS)/dce.json"))["clocks"][0]["period_ns"])')
 bench_timescale = $(call design_field,dce,["bench"]["timescale"])
 
 bench:
 	@mkdir -p $(BUILD)/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/dce.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGNS)/dce.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
 	@status=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(BUILD)/bench/run$$run.log; \
 	  $(call simulate,$(call design_field,dce,["bench"]["top"]),1,--timescale $(bench_timescale) $$plusargs +period_ns=$(bench_period),$(bench_files)) > $$log 2>&1; \
@@ -75,6 +78,9 @@ bench:
 # The flow's makefile names its last netlist of a level in EQUIV_NETLIST_<level>;
 # without one the synthesized netlist is proved.
 equiv_netlist = $(or $(EQUIV_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
+# The hints come from the synthesis that gave the netlist, unless
+# EQUIV_HINTS_<level> names another.
+equiv_hints = $(or $(EQUIV_HINTS_$(1)),$(BUILD)/$(1)/synth/hints)
 equiv_inputs = $(call equiv_netlist,$(1)) $(BUILD)/$(1)/synth.v $(call design_files,$(1)) tools/equivalence_job.py
 equiv_reference_command = $(call equivalence_reference,$(1),$(BUILD)/$(1)/equiv/inputs/reference.v,$(boxes_$(1)),$(call design_files,$(1)))
 
@@ -85,7 +91,7 @@ $(BUILD)/%/equiv.stamp: $$(call equiv_netlist,$$*) FORCE
 $(BUILD)/%/equiv/result: $(BUILD)/%/equiv.stamp $(BUILD)/%/synth.v
 	rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/inputs
 	$(call equiv_reference_command,$*) > $(BUILD)/$*/equiv/reference.log 2>&1
-	$(call equivalence_job,$*,$(BUILD)/$*/equiv,$(call equiv_netlist,$*),$(clocks_$*),$(BUILD)/$*/synth/hints,1800)
+	$(call equivalence_job,$*,$(BUILD)/$*/equiv,$(call equiv_netlist,$*),$(clocks_$*),$(call equiv_hints,$*),1800)
 	@start=$$(date +%s); ( $(call equivalence,$(BUILD)/$*/equiv) ) > $(BUILD)/$*/equiv/run.log 2>&1; status=$$?; \
 	  echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$*/equiv/status; \
 	  tail -5 $(BUILD)/$*/equiv/run.log; [ $$status -eq 0 ] && cp $(BUILD)/$*/equiv/status $@
@@ -125,3 +131,4 @@ doc/images/dce.png: $(BUILD)/dce/final.png
 	convert $< -resize 1000x -strip $@
 
 include scripts/checks.mk
+include eco/eco.mk

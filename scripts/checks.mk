@@ -36,11 +36,12 @@ $(CHECKS)/liberty/%.lib: $(checks_platform)/lib/NLDM/%.lib
 # Sign-off's own extraction is used while it was made from the present layout.
 # Otherwise the layout is extracted here with the same rules. The partitions'
 # views are read but are no prerequisites, so that a check never starts the
-# layout flow.
+# layout flow. CHECKS_SIGNOFF_<level> names another sign-off folder.
+check_signoff = $(or $(CHECKS_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
 $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/parasitics/%/$(corner).spef): $(BUILD)/%/final.def \
     scripts/signoff_parasitics.py scripts/extract_parasitics.tcl
 	@mkdir -p $(@D)
-	@python3 scripts/signoff_parasitics.py --def $< --signoff $(BUILD)/signoff/$* --out $(@D) --corners $(CHECKS_CORNERS) \
+	@python3 scripts/signoff_parasitics.py --def $< --signoff $(call check_signoff,$*) --out $(@D) --corners $(CHECKS_CORNERS) \
 	  || { CHECK_DEF=$< CHECK_LEFS="$(call check_lefs,$*)" CHECK_SPEF=$(@D)/extracted.spef.part CHECK_THREADS=$(TOOL_THREADS) \
 	    timeout $(CHECKS_TIMEOUT) openroad -no_init -exit scripts/extract_parasitics.tcl > $(@D)/extract.log 2>&1 \
 	    || { tail -20 $(@D)/extract.log; exit 1; }; \
