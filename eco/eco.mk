@@ -1,0 +1,200 @@
+# ECO REVISION
+# The ECO revision is the base design with ECO 1 in the lane (dce_lane) and
+# ECO 2 in X (dce_x), and the top signed off again with both (the
+# specification, ECO provisions). The base tree, its RTL, tests and scripts
+# stay as they are, so that the base targets rebuild the base exactly; the
+# revision is built under $(ECO_BUILD).
+#
+# Interface of an ECO, eco/ecoN/ (N = 1 for dce_lane, 2 for dce_x):
+#   rtl.patch    the RTL change alone, applied with 'patch -p1' from the root
+#   bench.patch  the bench, model and case changes, applied the same way
+#   edits.tcl    the database edits. It is sourced in an OpenROAD session that
+#                holds the level's base routed database with its fill removed,
+#                the libraries and the SDC read, and global routing started
+#                incrementally. It edits the netlist only (spare cells first,
+#                new cells where they can't serve); it does not place, route
+#                or write. It leaves, by name:
+#                  ::eco_touched_nets   nets whose pins changed, new nets too
+#                  ::eco_new_cells      instances it created, to be legalized
+#                  ::eco_spare_cells    spare instances it connected
+#                  ::eco_removed_cells  instances it removed
+#                It finds cells from register and port names of the RTL,
+#                never from generated names, and stops with an error on
+#                anything it can't settle.
+#
+# Targets:
+#   eco-tree           the revision's tree in $(ECO_TREE): the committed tree
+#                      (git archive of HEAD), the patches of ECO_STEPS in
+#                      order (rtl, then bench, of each), its case files made
+#                      again by the model with the ECOs' options, and its
+#                      designs/*.json, which name the tree's copy of every
+#                      file that differs from the project's
+#   eco-synth-LEVEL    synthesis of a changed level from the tree's files, by
+#                      the base rule and script; the reference of the ECO
+#   eco-layout-LEVEL   the ECO stage on the base routed database, then the
+#                      base final step and views, in $(ECO_BUILD)/LEVEL; for
+#                      the top, its base database with the ECO partitions'
+#                      layouts merged into its GDS again
+#   eco-equiv-LEVEL    the project's equivalence proof of the ECO netlist
+#                      against the patched RTL
+#   eco-bench          the bench's runs on the revision
+#   eco-checks         the project's own checks on the revision: flat timing,
+#                      clock tree (skew and insertion), scan shift, four-state
+#                      reset and the SLVT share
+#   eco-signoff        the three ECO sign-off configurations, partitions
+#                      first, then eco-checks
+ECO_BUILD ?= build/eco
+ECO_TREE = $(ECO_BUILD)/tree
+ECO_STEPS ?= eco1 eco2
+# The ECO starts from the base's final database: the one that sign-off
+# judged, whose DEF is the frozen start. The stage takes its fill out, and
+# the final step fills again. (route.odb would serve as well, but it is not
+# the layout that the frozen figures are measured from.)
+ECO_BASE_STAGE ?= final
+
+eco_levels := dce_lane dce_x
+eco_step_dce_lane := eco1
+eco_step_dce_x := eco2
+# Ports whose paths the stage reports before and after the edits
+eco_ports_dce_lane := spill_*_in*
+eco_ports_dce_x :=
+# Timing repair of the ECO's own cells and nets after the edits (1 or 0), with
+# its setup margin in ps; base cells and untouched nets are held meanwhile.
+eco_repair_dce_lane := 1
+eco_repair_dce_x := 0
+ECO_REPAIR_MARGIN ?= 30
+
+# Runs of the base list that take an ECO's own case in the revision
+eco_case_run_eco1 := +test=stalls +seed=3
+eco_case_run_eco2 := +test=stalls +seed=23
+
+eco_patches = $(foreach step,$(ECO_STEPS),eco/$(step)/rtl.patch eco/$(step)/bench.patch)
+eco_case_runs = $(foreach step,$(ECO_STEPS),--case-run $(step) '$(eco_case_run_$(step))')
+eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(ECO_BUILD) DESIGNS=$(ECO_TREE)/designs
+# A level that no ECO of ECO_STEPS changes keeps its base build.
+eco_folder = $(if $(filter $(eco_step_$(1)),$(ECO_STEPS)),$(ECO_BUILD)/$(1),build/$(1))
+eco_env = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)
+
+.PHONY: eco-tree eco-bench eco-checks eco-signoff
+.PHONY: $(foreach level,$(eco_levels),eco-synth-$(level) eco-layout-$(level) eco-equiv-$(level)) eco-layout-dce
+
+# TREE
+# The stamp holds the committed tree's id and the patches' checksums.
+$(ECO_BUILD)/tree.stamp: FORCE
+	@for patch in $(eco_patches); do test -f $$patch || { echo "eco: $$patch is missing"; exit 1; }; done
+	$(call write_stamp,tree $(ECO_STEPS) $(shell git rev-parse HEAD^{tree}),$(eco_patches) eco/tree_designs.py)
+
+$(ECO_BUILD)/tree.done: $(ECO_BUILD)/tree.stamp
+	rm -rf $(ECO_TREE) $@ && mkdir -p $(ECO_TREE)
+	git archive HEAD | tar -x -C $(ECO_TREE)
+	@for patch in $(eco_patches); do echo "eco: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; done
+	cd $(ECO_TREE) && python3 tests/cases/gen_cases.py $(addprefix --,$(ECO_STEPS))
+	python3 eco/tree_designs.py --tree $(ECO_TREE) $(eco_case_runs)
+	@touch $@
+
+eco-tree: $(ECO_BUILD)/tree.done
+
+# LEVELS
+define eco_level
+eco-synth-$(1): $(ECO_BUILD)/tree.done
+	$(eco_make) $(ECO_BUILD)/$(1)/synth.v
+
+# The base database is read, never made here: its stamp's checksum redoes the
+# stage when the base is rebuilt.
+$(ECO_BUILD)/$(1)/eco.stamp: flow-force
+	@mkdir -p $(ECO_BUILD)/$(1)
+	@echo 'repair $(eco_repair_$(1)) margin $(ECO_REPAIR_MARGIN) ports $(eco_ports_$(1))' > $(ECO_BUILD)/$(1)/eco.settings
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/eco.settings build/$(1)/$(ECO_BASE_STAGE).odb constraints/$(1).func.sdc eco/$(eco_step_$(1))/edits.tcl \
+	  flow/steps/eco.tcl $(call flow_scripts_route,$(1)))
+
+$(ECO_BUILD)/$(1)/route.odb: $(ECO_BUILD)/$(1)/eco.stamp
+	@mkdir -p $(ECO_BUILD)/$(1)/logs
+	$(call eco_env,$(1)) FLOW_ECO_BASE=build/$(1)/$(ECO_BASE_STAGE).odb FLOW_ECO_EDITS=eco/$(eco_step_$(1))/edits.tcl \
+	  FLOW_ECO_PORTS='$(eco_ports_$(1))' FLOW_ECO_REPAIR=$(eco_repair_$(1)) FLOW_ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) $(ROUTER_EXE) -no_init -exit flow/steps/eco.tcl > $(ECO_BUILD)/$(1)/logs/eco.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/$(1)/logs/eco.log; exit 1; }
+	@grep '^eco' $(ECO_BUILD)/$(1)/logs/eco.log
+
+$(ECO_BUILD)/$(1)/final.stamp: $(ECO_BUILD)/$(1)/route.odb flow-force
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/route.odb constraints/$(1).func.sdc $(call flow_scripts_final,$(1)) flow/steps/final.tcl flow/steps/gds.py)
+
+$(ECO_BUILD)/$(1)/final.odb $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.v &: $(ECO_BUILD)/$(1)/final.stamp
+	$(call eco_env,$(1)) $(ROUTER_EXE) -no_init -exit flow/steps/final.tcl > $(ECO_BUILD)/$(1)/logs/final.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/$(1)/logs/final.log; exit 1; }
+	$(call eco_env,$(1)) FLOW_IMAGE_STAGE=final FLOW_IMAGE_RESOLUTION=$(FLOW_IMAGE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/steps/image.tcl > $(ECO_BUILD)/$(1)/logs/final-image.log 2>&1
+	$(call eco_env,$(1)) FLOW_PARTITIONS= klayout -zz -r flow/steps/gds.py > $(ECO_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/$(1)/logs/gds.log; exit 1; }
+
+# Views, one corner a session, as for the base
+$(ECO_BUILD)/$(1)/views.stamp: $(ECO_BUILD)/$(1)/final.odb flow-force
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/final.odb constraints/$(1).func.sdc $(call flow_scripts_views,$(1)) flow/steps/views.tcl)
+
+$(ECO_BUILD)/$(1)/views/$(1).lef $(foreach c,$(FLOW_CORNERS),$(ECO_BUILD)/$(1)/views/$(1)_$(c).lib) &: $(ECO_BUILD)/$(1)/views.stamp
+	@mkdir -p $(ECO_BUILD)/$(1)/views
+	$(foreach c,$(FLOW_CORNERS),$(call eco_env,$(1)) FLOW_VIEW_STAGE=final FLOW_VIEW_CORNER=$(c) SDC_NO_DRIVING_CELL=1 \
+	  $(ROUTER_EXE) -no_init -exit flow/steps/views.tcl > $(ECO_BUILD)/$(1)/logs/views-$(c).log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/$(1)/logs/views-$(c).log; exit 1; };)
+
+eco-layout-$(1): $(ECO_BUILD)/$(1)/final.odb $(ECO_BUILD)/$(1)/views/$(1).lef
+
+# The ECO netlist is the base netlist with the edits, so its generated names
+# are those of the base synthesis, whose hints the proof takes; the patched
+# synthesis gives the same generated names to other nets.
+eco-equiv-$(1): $(ECO_BUILD)/tree.done $(ECO_BUILD)/$(1)/final.v
+	$(eco_make) EQUIV_NETLIST_$(1)=$(ECO_BUILD)/$(1)/final.v EQUIV_HINTS_$(1)=build/$(1)/synth/hints $(ECO_BUILD)/$(1)/equiv/result
+endef
+
+# Only the levels of ECO_STEPS get these rules: the others keep their base
+# build, which nothing here may write.
+$(foreach level,$(eco_levels),$(if $(filter $(eco_step_$(level)),$(ECO_STEPS)),$(eval $(call eco_level,$(level)))))
+
+# TOP
+# The top's database is the base's. Its DEF and netlist are copied, and its GDS
+# is merged again with the partitions' layouts of the revision.
+eco_top_partitions := $(FLOW_PARTITIONS)
+eco_top_folders = $(foreach partition,$(eco_top_partitions),$(call eco_folder,$(partition)))
+
+$(ECO_BUILD)/dce/final.stamp: flow-force
+	$(call flow_stamp,build/dce/final.def build/dce/final.v flow/steps/gds.py \
+	  $(foreach folder,$(eco_top_folders),$(folder)/final.gds $(folder)/views/$(notdir $(folder)).lef))
+
+$(ECO_BUILD)/dce/final.def $(ECO_BUILD)/dce/final.v $(ECO_BUILD)/dce/final.gds &: $(ECO_BUILD)/dce/final.stamp
+	@mkdir -p $(ECO_BUILD)/dce/logs
+	cp build/dce/final.def build/dce/final.v $(ECO_BUILD)/dce/
+	FLOW_LEVEL=dce FLOW_BUILD=$(ECO_BUILD)/dce FLOW_PARTITIONS="$(eco_top_partitions)" FLOW_PARTITION_FOLDERS="$(eco_top_folders)" \
+	  klayout -zz -r flow/steps/gds.py > $(ECO_BUILD)/dce/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/dce/logs/gds.log; exit 1; }
+	$(call eco_env,dce) FLOW_IMAGE_STAGE=final FLOW_IMAGE_RESOLUTION=$(FLOW_IMAGE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/steps/image.tcl > $(ECO_BUILD)/dce/logs/final-image.log 2>&1
+
+eco-layout-dce: $(ECO_BUILD)/dce/final.gds
+
+# BENCH AND CHECKS OF THE REVISION
+# The checks take sign-off's parasitics from the ECO configurations' runs,
+# where sign-off writes them by default, while they match the layouts.
+eco_signoff_dce_lane := build/signoff/dce_lane_eco
+eco_signoff_dce_x := build/signoff/dce_x_eco
+eco_signoff_dce := build/signoff/dce_eco
+
+eco-bench: $(ECO_BUILD)/tree.done
+	$(eco_make) bench
+
+eco-checks: $(ECO_BUILD)/tree.done
+	$(eco_make) CHECKS=$(ECO_BUILD)/checks $(foreach level,$(FLOW_LEVELS),CHECKS_NETLIST_$(level)=$(call eco_folder,$(level))/final.v \
+	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) checks-eco-run
+
+.PHONY: checks-eco-run
+checks-eco-run:
+	@status=0; for check in check-flat-timing check-clock-tree check-scan-shift check-four-state check-slvt; do \
+	  $(checks_make) $$check || status=1; done; exit $$status
+
+# SIGN-OFF OF THE REVISION
+# One configuration at a time, partitions first, since the top's check reads
+# their results.
+eco-signoff:
+	$(MAKE) eco-tree eco-synth-dce_lane eco-synth-dce_x eco-layout-dce_lane eco-layout-dce_x
+	signoff run signoff/dce_lane_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
+	signoff run signoff/dce_x_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) eco-layout-dce
+	signoff run signoff/dce_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks

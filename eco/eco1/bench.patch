@@ -1,0 +1,112 @@
+--- a/tb/dce_tb.sv
++++ b/tb/dce_tb.sv
+@@ -95,6 +95,7 @@
+ 
+   string test_name;
+   string case_name;
++  string case_folder;                       // folder of the case files, +cases=DIR
+   int seed;
+   int stagger;                              // S of the case
+   int image_count;
+@@ -1323,10 +1324,10 @@
+   // CASE LOADING
+   task automatic load_case();
+     int base;
+-    $readmemh($sformatf("tests/cases/%s_setup.hex", case_name), setup_words);
+-    $readmemh($sformatf("tests/cases/%s_raster.hex", case_name), raster_words);
+-    $readmemh($sformatf("tests/cases/%s_blank.hex", case_name), blank_words);
+-    $readmemh("tests/cases/tags_script.hex", script_words);
++    $readmemh($sformatf("%s/%s_setup.hex", case_folder, case_name), setup_words);
++    $readmemh($sformatf("%s/%s_raster.hex", case_folder, case_name), raster_words);
++    $readmemh($sformatf("%s/%s_blank.hex", case_folder, case_name), blank_words);
++    $readmemh($sformatf("%s/tags_script.hex", case_folder), script_words);
+     if (int'(setup_words[0]) != SPILL_REACH) begin
+       fail($sformatf("case %s was generated for SPILL_REACH %0d, the design has %0d", case_name, setup_words[0], SPILL_REACH));
+     end
+@@ -1453,6 +1454,9 @@
+       "dense": case_name = "dense";
+       default: case_name = "mixed";
+     endcase
++    // A run may take another case (+case=NAME) from another folder (+cases=DIR).
++    void'($value$plusargs("case=%s", case_name));
++    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+     load_case();
+     next_tag = seed % 256;
+ 
+--- a/tests/cases/gen_cases.py
++++ b/tests/cases/gen_cases.py
+@@ -141,6 +141,43 @@
+     return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
+ 
+ 
++def eco1_map():
++    """ECO 1: weak beamlets at w = 127, which refuse every share, and at w = 128,
++    which accept, each with senders on both sides. They stand at the lane
++    boundaries, where the shares cross on the spill buses, at positions 0 and
++    63, and inside a lane. Dead senders spill positive shares and stuck-on
++    senders negative ones. Dead and stuck-on receivers with w below 128, and
++    weak ones with other fractions and trims, show that only the weak state and
++    w[7] decide. The good fill carries a fraction below 128 too."""
++    dead, stuck = make_entry(DEAD, 0, 0x10), make_entry(STUCK, 0, 0x20)
++
++    def weak(fraction, trim=0):
++        return make_entry(WEAK, trim, fraction)
++
++    rows = {
++        2: {13: dead, 14: dead, 15: weak(127), 16: weak(128), 17: dead, 18: dead},
++        6: {29: stuck, 30: stuck, 31: weak(128), 32: weak(127), 33: stuck, 34: stuck},
++        10: {45: dead, 46: stuck, 47: weak(127, 5), 48: weak(0, -7), 49: stuck, 50: dead},
++        14: {14: dead, 15: weak(128), 16: weak(255), 17: stuck},
++        18: {30: dead, 31: weak(127), 32: dead, 33: dead},
++        22: {0: weak(127), 1: dead, 2: dead, 61: dead, 62: dead, 63: weak(127)},
++        26: {0: weak(128), 1: stuck, 2: dead, 61: stuck, 62: dead, 63: weak(128)},
++        30: {0: weak(0), 1: dead, 62: dead, 63: weak(100, 31)},
++        34: {3: dead, 4: dead, 5: weak(127), 6: dead, 7: dead, 8: weak(128), 9: dead, 10: dead},
++        38: {20: dead, 21: dead, 22: make_entry(DEAD, 0, 5), 23: dead, 24: dead,
++             40: stuck, 41: stuck, 42: make_entry(STUCK, 0, 0), 43: stuck, 44: stuck},
++        42: {14: dead, 15: dead, 16: weak(127), 17: dead, 30: dead, 31: dead, 32: weak(127), 33: dead,
++             46: dead, 47: dead, 48: weak(127), 49: dead},
++        46: {14: dead, 15: weak(127), 16: dead, 17: dead, 30: stuck, 31: weak(127), 32: stuck, 33: stuck,
++             46: dead, 47: weak(127), 48: dead, 49: dead},
++    }
++    commands = [(4, 0, 0, make_entry(GOOD, 0, 0x35))]
++    for b in sorted(rows):
++        for k, entry in sorted(rows[b].items()):
++            commands.append((1, b, k, entry))
++    return commands
++
++
+ # CASES
+ 
+ CASES = {
+@@ -151,6 +188,11 @@
+     "dense": (5, dense_map, (heavy_image(41), random_image(42))),
+ }
+ 
++# Cases of the ECOs, made only with the ECO's option
++ECO_CASES = {
++    "eco1": (6, eco1_map, (heavy_image(51), random_image(52))),
++}
++
+ 
+ def hex_line(value, digits):
+     return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n"
+@@ -183,7 +225,7 @@
+ 
+ 
+ def build_case(name, options, files, report):
+-    stagger, map_of, images = CASES[name]
++    stagger, map_of, images = CASES[name] if name in CASES else ECO_CASES[name]
+     options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
+                             eco1=options.eco1, eco2=options.eco2)
+     commands = order_writes(map_of())
+@@ -270,7 +312,8 @@
+ def generate(options):
+     files = {}
+     report = []
+-    for name in CASES:
++    names = list(CASES) + [name for name in ECO_CASES if getattr(options, name)]
++    for name in names:
+         images = build_case(name, options, files, report)
+         if name == "mixed":
+             files["tags_script.hex"] = "".join(tags_script(images))

@@ -1,0 +1,68 @@
+# ECO 1 of the lane (the specification, Residual and spill, Phase 2, and ECO
+# provisions), made on the base routed database by the ECO stage. The lane's
+# locked limits hold as for the base; the ECO's own bars are goals on the
+# frozen figures.
+include = "signoff/dce_lane.limits.toml"
+design = "$eco/tree/designs/dce_lane.json"
+
+[vars]
+eco = "build/eco"
+
+[files]
+synth = "$eco/dce_lane/synth.v"
+def = "$eco/dce_lane/final.def"
+gds = "$eco/dce_lane/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dce_lane.shift.sdc"]
+
+# PORT BUDGETS
+# Partition budgets from the mean clock arrival at the registers, the same in
+# both modes. The spill inputs come first, as they are the only unregistered
+# ports and differ from the rest.
+[[timing.port]]
+name = "spill_*_in"
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.740]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# FROZEN
+# The base layout as signed off. The ECO changes the netlist of the accept
+# gates alone, so the netlist and its logic are not kept; the rest is.
+[frozen]
+start = "build/dce_lane/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "an ECO on the routed lane: the clock tree, the placement of every base cell, the pins, their order and the outline stay as they were; new cells only fill free sites"
+
+# The ECO's own bars on the frozen figures
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 300
