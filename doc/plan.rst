@@ -486,6 +486,29 @@ The top's ports: raster inputs 425 ps, blanking outputs 380 ps, and ring ports
 5 ns both ways. ``raster_ready`` is given the raster inputs' 425 ps as an
 output budget.
 
+Hold margins
+------------
+
+Hold is checked with 8 ps of uncertainty at every corner. Each level's
+layout repairs hold to 10 ps above that on global-route estimates. At the top
+the repair acts only on ends below the margin; it pads no end that already
+meets it (the partitions keep the router's default, which may pad). Detailed
+routing and extraction then take up to about 5 ps of the margin (run 7: the
+top's worst end went from +10.2 ps at global route to +4.8 ps extracted).
+
+The top is signed off alone against the partitions' views, and timed flat
+with the partitions' netlists by the project's own check. The two readings
+differ on paths from a core_clk input port into a partition. Port budgets
+count from the mean clock arrival at the registers: at the top alone that is
+the mean over the top's own registers, and flat it is the mean over the
+registers of all three levels, whose partition leaves arrive earlier. At FF
+the flat reference was 9.1 ps earlier (run 6: 241.7 ps against 250.8 ps), so
+such a path reads about 9 ps less hold slack flat (``raster_data[122]`` into
+X: +8.5 ps alone, +0.4 ps flat). Paths between registers carry no such term.
+The top's 10 ps margin covers it where the repair reaches those paths; the
+ECO revision re-signs the top against new partition views with the same
+margin and the same base database.
+
 Power
 -----
 

@@ -25,4 +25,8 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 6     dce_x         sign-off  +33.0        0         +5.1              0     1,672         `twelve bench runs <r06-twelve-runs.rst>`_
 6     dce_lane      sign-off  +38.7        0         +9.4              0     3,547
 6     dce           sign-off  +77.7        0         +7.7              0     1,965
+7     dce           final     +122.3       0         +4.8    0         0                   `top hold repair <r07-top-hold.rst>`_
+8     dce_lane      sign-off  +38.7        0         +9.4              0     3,547         `clean sign-off <r08-clean-signoff.rst>`_
+8     dce_x         sign-off  +33.0        0         +5.1              0     1,672
+8     dce           sign-off  +129.7       0         +4.9              0     1,270
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================

@@ -2,19 +2,19 @@ name,figure,value
 dce,bench_ontimes_per_cycle,64
 dce,bench_traffic_end_ns,21820.5
 dce,bench_traffic_start_ns,18924.6
-dce,cell_area_um2,1965.08
+dce,cell_area_um2,1270.21
 dce,core_area_um2,92527.1
 dce,die_area_um2,95446.8
 dce,excepted_endpoints,128
 dce,exceptions,9
-dce,hold_slack_ns,0.007674
+dce,hold_slack_ns,0.004854
 dce,max_delays_ns,10.943
 dce,period_ns,0.943
-dce,power_mw,107.978
-dce,setup_slack_ns,0.07765
+dce,power_mw,107.67
+dce,setup_slack_ns,0.129695
 dce,synth_cells,5115
 dce,timed_endpoints,10898
-dce,wire_length_um,284700
+dce,wire_length_um,270434
 dce_lane,bench_ontimes_per_cycle,64
 dce_lane,bench_traffic_end_ns,21820.5
 dce_lane,bench_traffic_start_ns,18924.6
