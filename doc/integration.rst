@@ -54,6 +54,57 @@ Placing the block
   tree should match it for the neighbours that exchange raster and blanking
   data with the block.
 
+Clock entry and insertion
+-------------------------
+
+Figures of run 8 at SS, the extracted top, unless named otherwise.
+
+* core_clk enters at the southwest corner and the top's tree brings it to
+  X's clock pin at 218 ps and to the lanes' pins at 228 to 247 ps. Inside,
+  the partitions' views give 148 to 170 ps (lane) and 161 to 185 ps (X) from
+  the pin to their registers, over the range of clock-pin slews in the views
+  (at FF: 98 to 109 ps and 104 to 116 ps). A partition placed elsewhere
+  expects its pin to be clocked so that its registers meet the top's, which
+  the top's tree did with X's pin held back by the difference of the two
+  inner trees.
+* Over all three levels the insertion runs from 336 to 411 ps at SS (skew
+  74.8 ps, flat timing), within the specification's 595 ps.
+* ring_clk enters on the west edge and clocks only the top's ring node; its
+  mean arrival is 106 ps at SS.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and enter their own synchronizers;
+each domain's synchronized reset passes two ordinary registers before any
+logic uses it. ``core_rst_n`` must stay low for at least 16 core_clk cycles
+and ``ring_rst_n`` for at least 8 ring_clk cycles, with both clocks running.
+The timing of both pins is bounded to one period of their clock; removal and
+hold at the raw pins do not apply.
+
+Scan chains
+-----------
+
+Five chains, ports ``scan_in[4:0]`` and ``scan_out[4:0]``, enable ``scan_en``
+(1 in shift; in functional mode 0, held by case analysis in the func SDC).
+Chains 0 to 3 run on core_clk through X (580 or 581 flops), the four lanes in
+order (995 or 996 flops each) and the top's own registers (478), about 5,040
+flops each. Chain 4 runs on ring_clk through the ring node (85 flops). Each
+partition's chains enter at its ``scan_in[3:0]`` and leave at its
+``scan_out[3:0]``.
+
+Supplies and IR drop
+--------------------
+
+VDD and VSS are the only supplies. Each partition's grid ends on M6 straps,
+which are its supply pins; the top's M7 straps cross them at half the base
+pitch, and its M8 and M9 straps are the block's supply pins. The
+specification shares 3% of static IR drop per rail between the levels: 2.0%
+for the top and 1.0% for each partition. Run 8 read 1.49% at the top and
+0.50% (lane) and 0.47% (X) inside the partitions, with each SRAM at the
+specification's analysis power (estimates, as the SRAM views are typical
+only).
+
 Bring-up
 --------
 
