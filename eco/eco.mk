@@ -68,7 +68,10 @@ ECO_REPAIR_MARGIN ?= 30
 eco_case_run_eco1 := +test=stalls +seed=3
 eco_case_run_eco2 := +test=stalls +seed=23
 
-eco_patches = $(foreach step,$(ECO_STEPS),eco/$(step)/rtl.patch eco/$(step)/bench.patch)
+# An ECO's files stand in eco/ecoN/ unless ECO_DIR_ecoN names another folder
+# with the same files, for a trial of other edits or another RTL change.
+eco_dir = $(or $(ECO_DIR_$(1)),eco/$(1))
+eco_patches = $(foreach step,$(ECO_STEPS),$(call eco_dir,$(step))/rtl.patch $(call eco_dir,$(step))/bench.patch)
 eco_case_runs = $(foreach step,$(ECO_STEPS),--case-run $(step) '$(eco_case_run_$(step))')
 eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(ECO_BUILD) DESIGNS=$(ECO_TREE)/designs
 # A level that no ECO of ECO_STEPS changes keeps its base build.
@@ -105,12 +108,12 @@ eco-synth-$(1): $(ECO_BUILD)/tree.done
 $(ECO_BUILD)/$(1)/eco.stamp: flow-force
 	@mkdir -p $(ECO_BUILD)/$(1)
 	@echo 'repair $(eco_repair_$(1)) margin $(ECO_REPAIR_MARGIN) ports $(eco_ports_$(1))' > $(ECO_BUILD)/$(1)/eco.settings
-	$$(call flow_stamp,$(ECO_BUILD)/$(1)/eco.settings build/$(1)/$(ECO_BASE_STAGE).odb constraints/$(1).func.sdc eco/$(eco_step_$(1))/edits.tcl \
+	$$(call flow_stamp,$(ECO_BUILD)/$(1)/eco.settings build/$(1)/$(ECO_BASE_STAGE).odb constraints/$(1).func.sdc $(call eco_dir,$(eco_step_$(1)))/edits.tcl \
 	  flow/steps/eco.tcl $(call flow_scripts_route,$(1)))
 
 $(ECO_BUILD)/$(1)/route.odb: $(ECO_BUILD)/$(1)/eco.stamp
 	@mkdir -p $(ECO_BUILD)/$(1)/logs
-	$(call eco_env,$(1)) FLOW_ECO_BASE=build/$(1)/$(ECO_BASE_STAGE).odb FLOW_ECO_EDITS=eco/$(eco_step_$(1))/edits.tcl \
+	$(call eco_env,$(1)) FLOW_ECO_BASE=build/$(1)/$(ECO_BASE_STAGE).odb FLOW_ECO_EDITS=$(call eco_dir,$(eco_step_$(1)))/edits.tcl \
 	  FLOW_ECO_PORTS='$(eco_ports_$(1))' FLOW_ECO_REPAIR=$(eco_repair_$(1)) FLOW_ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) $(ROUTER_EXE) -no_init -exit flow/steps/eco.tcl > $(ECO_BUILD)/$(1)/logs/eco.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/$(1)/logs/eco.log; exit 1; }
 	@grep '^eco' $(ECO_BUILD)/$(1)/logs/eco.log

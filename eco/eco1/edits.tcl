@@ -40,13 +40,11 @@
 namespace eval eco1 {
   variable spare_reach 12.0
   variable spare_slack 120.0
-  variable cluster_size 8
+  variable cluster_size 11
   variable decode_master NAND2x2_ASAP7_75t_SL
   variable weak_master NOR2x2_ASAP7_75t_SL
+  variable refuse_master AND2x4_ASAP7_75t_SL
   variable w7_master BUFx3_ASAP7_75t_SL
-  variable true_master INVx1_ASAP7_75t_SL
-  variable nand_fast_master NAND2x1_ASAP7_75t_SL
-  variable fast_inv_master INVx2_ASAP7_75t_SL
   variable and_master AND2x2_ASAP7_75t_SL
   variable or_master OR2x2_ASAP7_75t_SL
   variable prefix eco1
@@ -478,15 +476,15 @@ proc eco1::endpoints {net} {
 }
 
 # ACCEPT DECODE
-# accept = !(s1 & s0 & !w7) = NAND2(NOR2(!s1, !s0), !w7), from the registers'
-# outputs, which are complements. Those outputs drive little, so each takes
-# one load: the NOR2 beside the state registers, and a buffer beside the w[7]
-# register. Each cluster of at most cluster_size gate points then has a NAND2
-# of its own beside it (accept), with an inverter where the cluster needs
-# refuse, so that no decode cell drives many pins. The share registers' own
-# outputs reach the phase 2 adders first and keep the least slack: their
-# points form clusters of their own and are gated as NAND2(!share, accept),
-# with a small inverter on the share bit, one simple gate after the decode.
+# accept = !(s1 & s0 & !w7) = NAND2(weak, !w7) and refuse = AND2(weak, !w7),
+# with weak = NOR2(!s1, !s0), from the registers' outputs, which are
+# complements. Those outputs drive little, so each takes one load: the NOR2
+# beside the state registers, and a buffer beside the w[7] register. Each
+# cluster of at most cluster_size gate points, in order of place, then has
+# its own accept NAND2 where a point needs accept and its own refuse AND2
+# where a point needs refuse, side by side, so that refuse waits for no
+# inverter. Every gate point, the share registers' own outputs included, is
+# one gate after the decode: net & accept, or net | refuse.
 proc eco1::decode_position {p} {
   variable prefix
   variable weak_master
@@ -505,6 +503,8 @@ proc eco1::decode_position {p} {
   set decode_near($p) [centroid [concat $states [list $w7_register]]]
 }
 
+# accept = NAND2(weak, !w7) and refuse = AND2(weak, !w7), side by side, each
+# one cell after the weak decode.
 proc eco1::accept_net {p name near} {
   variable prefix
   variable decode_master
@@ -514,10 +514,12 @@ proc eco1::accept_net {p name near} {
   return $net
 }
 
-proc eco1::branch {p name master source near} {
+proc eco1::refuse_net {p name near} {
   variable prefix
+  variable refuse_master
+  variable decode_inputs
   set net [new_net ${prefix}_p${p}_${name}]
-  gate {} $master ${prefix}_p${p}_${name}_[string tolower [lindex [split $master _] 0]] $near [list $source] $net
+  gate {} $refuse_master ${prefix}_p${p}_${name}_and2 $near $decode_inputs($p) $net
   return $net
 }
 
@@ -723,9 +725,6 @@ proc eco1::run {} {
   variable and_master
   variable or_master
   variable supply_reference
-  variable fast_inv_master
-  variable true_master
-  variable nand_fast_master
   variable touched [dict create]
   variable created {}
   variable spares_used {}
@@ -759,34 +758,22 @@ proc eco1::run {} {
 
     # ACCEPT DECODE AND GATES
     decode_position $p
-    set first {}
-    set rest {}
-    foreach point $points {
-      if {[lindex $point 3]} {
-        lappend first $point
-      } else {
-        lappend rest $point
-      }
-    }
     set groups {}
     set cluster 0
-    foreach part [list $first $rest] kind {first rest} {
-      if {[llength $part] == 0} {
-        continue
-      }
-      foreach members [clusters $part] {
-        set near [centroid [lmap term [concat {*}[lmap point $members {lindex $point 2}]] {$term getInst}]]
+    foreach members [clusters $points] {
+      set near [centroid [lmap term [concat {*}[lmap point $members {lindex $point 2}]] {$term getInst}]]
+      set accept ""
+      set refuse ""
+      if {[lsearch -index 1 $members 0] >= 0} {
         set accept [accept_net $p accept_c$cluster $near]
-        set refuse ""
-        if {$kind eq "first"} {
-          set refuse first
-        } elseif {[lsearch -index 1 $members 1] >= 0} {
-          set refuse [branch $p refuse_c$cluster $fast_inv_master $accept $near]
-        }
-        lappend groups [list $members $refuse $accept]
-        incr cluster
       }
+      if {[lsearch -index 1 $members 1] >= 0} {
+        set refuse [refuse_net $p refuse_c$cluster $near]
+      }
+      lappend groups [list $members $refuse $accept]
+      incr cluster
     }
+    set first [lsearch -all -inline -index 3 $points 1]
     set index 0
     foreach group $groups {
       lassign $group members refuse accept
@@ -815,11 +802,6 @@ proc eco1::run {} {
           if {$inst eq ""} {
             gate {} $and_master ${tag}_and $near [list $net $accept] $gated
           }
-        } elseif {$refuse eq "first"} {
-          # a share register's output: !(!net & accept) with an inverter on the net
-          set inverse [new_net ${tag}_n]
-          gate {} $true_master ${tag}_n_inv $near [list $net] $inverse
-          gate {} $nand_fast_master ${tag}_nand $near [list $inverse $accept] $gated
         } else {
           # net | refuse, or !(inverse & accept) = NAND2(inverse, accept) where accept is at hand
           set inst ""
