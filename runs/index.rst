@@ -31,4 +31,5 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 8     dce           sign-off  +129.7       0         +4.9              0     1,270
 9     dce_lane_eco  sign-off  +10.2        0         +8.9              0     3,619         `ECO revision <r09-eco-revision.rst>`_
 9     dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
+9     dce_eco       sign-off  +129.7       0         +4.9              0     1,270
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================

@@ -131,3 +131,30 @@ dce_x_eco passed all 29 checks, frozen and equiv among them::
     SIGNOFF PASS dce_x_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Placed cells: lane 25,346 (+820), X 10,608 (+17).
+
+The revision's top (``dce_eco``, its base database with the ECO partitions'
+views and merged GDS) ended SIGNOFF FAIL::
+
+    FAIL  mutants      1 of 2 items passed, 1114 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    OPEN  levels       1 of 2 items passed, 0 s
+    SIGNOFF FAIL dce_eco (not signed off): 28 passed; failed: mutants; open: levels
+
+``levels`` is open because the lane's ECO run is. The mutant lost against
+the base is ``rtl/dce_lane_limit.sv:11`` ('trim == 6' stuck at 1): the
+revision's cases, made again by the model with both ECOs' options, no longer
+reach a command above Cmax at a trim-6 position, which ``test=trims`` did in
+the base. A row for it now stands in ``signoff/pending``; the cure is a trim
+case in the ECO bench patch that keeps ECO 1's refusals off the trimmed
+positions. Its frozen check (ports and clock tree against the base netlist)
+and every other check passed: setup +129.7 ps, hold +4.9 ps, IR 1.49%, as
+in run 8.
+
+Own checks on the revision (``make eco-checks``, with the checks' own
+extraction of the top, since its sign-off report was not yet written): all
+pass (``excerpts/eco/``). Flat setup +10.13 ps (the lane's ECO paths), flat
+hold +4.87 ps, skew 74.6 ps, insertion 336 to 411 ps at SS, SLVT lane
+25.0% / X 11.1% / top 6.8%, scan shift of every chain on the ECO netlists
+(the lane's ECO adds no flop; X's none), four-state reset.
+
+The make stopped after the top's failure, with exit 2 after 3,287 s.

@@ -15,6 +15,22 @@ dce,setup_slack_ns,0.129695
 dce,synth_cells,5115
 dce,timed_endpoints,10898
 dce,wire_length_um,270434
+dce_eco,bench_ontimes_per_cycle,64
+dce_eco,bench_traffic_end_ns,21820.5
+dce_eco,bench_traffic_start_ns,18924.6
+dce_eco,cell_area_um2,1270.21
+dce_eco,core_area_um2,92527.1
+dce_eco,die_area_um2,95446.8
+dce_eco,excepted_endpoints,128
+dce_eco,exceptions,9
+dce_eco,hold_slack_ns,0.004854
+dce_eco,max_delays_ns,10.943
+dce_eco,period_ns,0.943
+dce_eco,power_mw,107.742
+dce_eco,setup_slack_ns,0.129695
+dce_eco,synth_cells,5115
+dce_eco,timed_endpoints,10898
+dce_eco,wire_length_um,270434
 dce_lane,bench_ontimes_per_cycle,64
 dce_lane,bench_traffic_end_ns,21820.5
 dce_lane,bench_traffic_start_ns,18924.6
@@ -30,6 +46,21 @@ dce_lane,setup_slack_ns,0.038718
 dce_lane,synth_cells,22070
 dce_lane,timed_endpoints,17136
 dce_lane,wire_length_um,138349
+dce_lane_eco,bench_ontimes_per_cycle,64
+dce_lane_eco,bench_traffic_end_ns,21820.5
+dce_lane_eco,bench_traffic_start_ns,18924.6
+dce_lane_eco,cell_area_um2,3618.55
+dce_lane_eco,core_area_um2,12214.5
+dce_lane_eco,die_area_um2,12720.3
+dce_lane_eco,excepted_endpoints,0
+dce_lane_eco,exceptions,1
+dce_lane_eco,hold_slack_ns,0.008861
+dce_lane_eco,period_ns,0.943
+dce_lane_eco,power_mw,16.7243
+dce_lane_eco,setup_slack_ns,0.010231
+dce_lane_eco,synth_cells,22712
+dce_lane_eco,timed_endpoints,17136
+dce_lane_eco,wire_length_um,141012
 dce_x,bench_ontimes_per_cycle,64
 dce_x,bench_traffic_end_ns,21820.5
 dce_x,bench_traffic_start_ns,18924.6
@@ -45,3 +76,18 @@ dce_x,setup_slack_ns,0.033001
 dce_x,synth_cells,8436
 dce_x,timed_endpoints,12618
 dce_x,wire_length_um,97425.7
+dce_x_eco,bench_ontimes_per_cycle,64
+dce_x_eco,bench_traffic_end_ns,21820.5
+dce_x_eco,bench_traffic_start_ns,18924.6
+dce_x_eco,cell_area_um2,1673.73
+dce_x_eco,core_area_um2,8981.28
+dce_x_eco,die_area_um2,9395.35
+dce_x_eco,excepted_endpoints,0
+dce_x_eco,exceptions,1
+dce_x_eco,hold_slack_ns,0.005134
+dce_x_eco,period_ns,0.943
+dce_x_eco,power_mw,36.7759
+dce_x_eco,setup_slack_ns,0.033777
+dce_x_eco,synth_cells,8299
+dce_x_eco,timed_endpoints,12618
+dce_x_eco,wire_length_um,97922.2
