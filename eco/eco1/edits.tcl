@@ -50,18 +50,11 @@ namespace eval eco1 {
   variable prefix eco1
 }
 
-# NAMES AND CONNECTIONS
-proc eco1::norm {name} {
-  return [string map {\\ ""} $name]
-}
-
-proc eco1::driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return ""
+# The netlist-edit procedures shared by the ECOs, and their state (touched,
+# created, supply_reference), stand in flow/lib/netlist_edits.tcl.
+source [file join $::flow_root lib netlist_edits.tcl]
+namespace eval eco1 {
+  namespace import ::netedit::*
 }
 
 proc eco1::output_terms {inst} {
@@ -82,26 +75,6 @@ proc eco1::output_term {inst} {
   return [lindex $found 0]
 }
 
-proc eco1::input_terms {inst} {
-  set found {}
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal]} {
-      lappend found $term
-    }
-  }
-  return $found
-}
-
-proc eco1::loads {net} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend found $term
-    }
-  }
-  return $found
-}
-
 # A combinational standard cell with inputs and outputs: no register, macro,
 # tie, tap or fill.
 proc eco1::is_logic {inst} {
@@ -110,17 +83,6 @@ proc eco1::is_logic {inst} {
     return 0
   }
   return [expr {[llength [input_terms $inst]] > 0 && [llength [output_terms $inst]] > 0}]
-}
-
-proc eco1::centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc eco1::distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 proc eco1::centroid {insts} {
@@ -233,25 +195,6 @@ proc eco1::evaluate {master pin values} {
   return [expr ($expression) ? 1 : 0]
 }
 
-# SPARES
-# An unused spare: its inputs on a tie cell's net, its output free.
-proc eco1::spare_is_free {inst} {
-  if {[[output_term $inst] getNet] ne "NULL"} {
-    return 0
-  }
-  foreach input [input_terms $inst] {
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set source [driver $net]
-    if {$source eq "" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc eco1::collect_spares {} {
   variable spare_pool {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -307,70 +250,6 @@ proc eco1::tie_low {inst term} {
     error "eco1: no tie net for $name"
   }
   connect $term $net
-}
-
-# EDITS
-proc eco1::touch {net} {
-  variable touched
-  if {$net ne "NULL" && $net ne ""} {
-    dict set touched [$net getName] 1
-  }
-}
-
-proc eco1::new_net {name} {
-  set block [ord::get_db_block]
-  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-    error "eco1: net or instance $name exists already"
-  }
-  set net [odb::dbNet_create $block $name]
-  touch $net
-  return $net
-}
-
-proc eco1::connect {term net} {
-  set old [$term getNet]
-  if {$old ne "NULL"} {
-    touch $old
-    $term disconnect
-  }
-  $term connect $net
-  touch $net
-}
-
-proc eco1::new_cell {master_name name location} {
-  variable created
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco1: no master $master_name"
-  }
-  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
-    error "eco1: instance or net $name exists already"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  lassign $location x y
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  connect_supplies $inst
-  lappend created $name
-  return $inst
-}
-
-# Supply pins of a new cell join the nets of a phase 2 register's.
-proc eco1::connect_supplies {inst} {
-  variable supply_reference
-  foreach term [$inst getITerms] {
-    set type [[$term getMTerm] getSigType]
-    if {$type ne "POWER" && $type ne "GROUND"} {
-      continue
-    }
-    set pin [[$term getMTerm] getName]
-    set reference [$supply_reference findITerm $pin]
-    if {$reference eq "NULL" || [$reference getNet] eq "NULL"} {
-      error "eco1: no supply net for pin $pin"
-    }
-    $term connect [$reference getNet]
-  }
 }
 
 # A gate from a spare of one of the kinds, else a new cell of the master. A
@@ -724,9 +603,11 @@ proc eco1::run {} {
   variable prefix
   variable and_master
   variable or_master
-  variable supply_reference
-  variable touched [dict create]
-  variable created {}
+  upvar #0 ::netedit::supply_reference supply_reference
+  upvar #0 ::netedit::touched touched
+  set touched [dict create]
+  upvar #0 ::netedit::created created
+  set created {}
   variable spares_used {}
   variable spare_count [dict create]
   variable endpoint_memo

@@ -38,18 +38,11 @@ namespace eval eco2 {
   variable prefix eco2
 }
 
-# NAMES AND CONNECTIONS
-proc eco2::norm {name} {
-  return [string map {\\ ""} $name]
-}
-
-proc eco2::driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return ""
+# The netlist-edit procedures shared by the ECOs, and their state (touched,
+# created, supply_reference), stand in flow/lib/netlist_edits.tcl.
+source [file join $::flow_root lib netlist_edits.tcl]
+namespace eval eco2 {
+  namespace import ::netedit::*
 }
 
 proc eco2::output_term {inst} {
@@ -65,38 +58,9 @@ proc eco2::output_term {inst} {
   return [lindex $found 0]
 }
 
-proc eco2::input_terms {inst} {
-  set found {}
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal]} {
-      lappend found $term
-    }
-  }
-  return $found
-}
-
-proc eco2::loads {net} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend found $term
-    }
-  }
-  return $found
-}
-
 proc eco2::is_logic {inst} {
   set master [$inst getMaster]
   return [expr {![$master isSequential] && ![$master isBlock]}]
-}
-
-proc eco2::centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc eco2::distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # REGISTERS
@@ -322,25 +286,6 @@ proc eco2::value {net p} {
   return $result
 }
 
-# SPARES
-# An unused spare: its inputs on a tie cell's net, its output free.
-proc eco2::spare_is_free {inst} {
-  if {[[output_term $inst] getNet] ne "NULL"} {
-    return 0
-  }
-  foreach input [input_terms $inst] {
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set source [driver $net]
-    if {$source eq "" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc eco2::take_spare {master_prefix near} {
   variable spares_taken
   set best ""
@@ -369,71 +314,6 @@ proc eco2::take_spare {master_prefix near} {
     $input disconnect
   }
   return $best
-}
-
-# EDITS
-proc eco2::touch {net} {
-  variable touched
-  if {$net ne "NULL" && $net ne ""} {
-    dict set touched [$net getName] 1
-  }
-}
-
-proc eco2::new_net {name} {
-  set block [ord::get_db_block]
-  # Verilog gives nets and instances one name space.
-  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-    error "eco2: the name $name is taken"
-  }
-  set net [odb::dbNet_create $block $name]
-  touch $net
-  return $net
-}
-
-proc eco2::connect {term net} {
-  set old [$term getNet]
-  if {$old ne "NULL"} {
-    touch $old
-    $term disconnect
-  }
-  $term connect $net
-  touch $net
-}
-
-proc eco2::new_cell {master_name name location} {
-  variable created
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco2: no master $master_name"
-  }
-  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-    error "eco2: the name $name is taken"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  lassign $location x y
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  connect_supplies $inst
-  lappend created $name
-  return $inst
-}
-
-# Supply pins of a new cell join the nets that the row_pass register's do.
-proc eco2::connect_supplies {inst} {
-  variable pass_regs
-  foreach term [$inst getITerms] {
-    set type [[$term getMTerm] getSigType]
-    if {$type ne "POWER" && $type ne "GROUND"} {
-      continue
-    }
-    set pin [[$term getMTerm] getName]
-    set reference [$pass_regs(0) findITerm $pin]
-    if {$reference eq "NULL" || [$reference getNet] eq "NULL"} {
-      error "eco2: no supply net for pin $pin"
-    }
-    $term connect [$reference getNet]
-  }
 }
 
 # A net of row_pass bit b in a polarity: the register's own output, or a spare
@@ -528,7 +408,7 @@ proc eco2::remove_dead_cells {inst_names} {
     lappend removed $name
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
-      variable touched
+      upvar #0 ::netedit::touched touched
       dict unset touched [$net getName]
       odb::dbNet_destroy $net
     }
@@ -544,8 +424,10 @@ proc eco2::run {} {
   variable buffer_master
   variable root_master
   variable prefix
-  variable touched [dict create]
-  variable created {}
+  upvar #0 ::netedit::touched touched
+  set touched [dict create]
+  upvar #0 ::netedit::created created
+  set created {}
   variable removed {}
   variable spares_used {}
   variable spares_taken {}
@@ -558,6 +440,7 @@ proc eco2::run {} {
   array unset pass_nets
 
   find_registers
+  set ::netedit::supply_reference $::eco2::pass_regs(0)
 
   # Positions of each logic cell in the splitter's cones
   set owners [dict create]

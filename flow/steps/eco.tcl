@@ -63,21 +63,20 @@ foreach name $::eco_touched_nets {
 }
 
 # Legalize only the new cells: every other cell is locked in place meanwhile
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_new_cells [$inst getName]] >= 0} {
-    continue
+proc legalize_new_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells
 check_placement
 
 # Timing repair of the ECO's cells, where FLOW_ECO_REPAIR is 1, with a setup
@@ -147,17 +146,7 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
     }
   }
   set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_new_cells
   check_placement
   global_route -start_incremental
 }
