@@ -67,7 +67,8 @@ attempt edits                                    cells   setup    spill_*_in
 6       4 with clusters of 11 points              737     +2.4     +15.3
 ======= ======================================== ======= ======== ===========
 
-Attempt 6 (commit 91bdd32) is the best that meets timing: 544 cells from the
+Attempt 6 (commit 91bdd32; the stage on run 8's base at 25f019b gives the
+same 737 cells and +15.3 ps at the spill inputs) is the best that meets timing: 544 cells from the
 edits, 132 repair buffers and 61 rebuilt cells, 19 spares used, 0 moved;
 sign-off's slack on it (``--only``) read setup +10.1 ps and hold +8.7 ps.
 The spill inputs keep 15 to 22 ps of the 350 ps budget; ECO 1 took about
