@@ -1,6 +1,6 @@
 --- a/tb/dce_tb.sv
 +++ b/tb/dce_tb.sv
-@@ -95,6 +95,7 @@
+@@ -106,6 +106,7 @@
  
    string test_name;
    string case_name;
@@ -8,7 +8,7 @@
    int seed;
    int stagger;                              // S of the case
    int image_count;
-@@ -1323,10 +1324,10 @@
+@@ -1458,10 +1459,10 @@
    // CASE LOADING
    task automatic load_case();
      int base;
@@ -23,7 +23,7 @@
      if (int'(setup_words[0]) != SPILL_REACH) begin
        fail($sformatf("case %s was generated for SPILL_REACH %0d, the design has %0d", case_name, setup_words[0], SPILL_REACH));
      end
-@@ -1453,6 +1454,9 @@
+@@ -1589,6 +1590,9 @@
        "dense": case_name = "dense";
        default: case_name = "mixed";
      endcase
@@ -35,7 +35,23 @@
  
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -141,6 +141,43 @@
+@@ -106,10 +106,13 @@
+ def trim_map():
+     """Every trim at every position: row b takes trim b - 32. The beamlets are
+     weak with a small fraction, so residuals saturate, every pixel spills into
+-    its neighbours, and most commands pass Cmax, which the on-time then shows."""
++    its neighbours, and most commands pass Cmax, which the on-time then shows.
++    With ECO 1 a weak beamlet whose w is below 128 refuses every share, and its
++    command would then stay below Cmax at every trim: the fractions carry w[7]
++    (132 to 195), which keeps the shares coming in and the commands above Cmax."""
+     commands = [(4, 0, 0, make_entry(GOOD, 0))]
+     for b in range(64):
+-        commands.append((3, b, 0, make_entry(WEAK, b - 32, 4 + b)))
++        commands.append((3, b, 0, make_entry(WEAK, b - 32, 128 + 4 + b)))
+     return commands
+ 
+ 
+@@ -144,6 +147,43 @@
      return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
  
  
@@ -79,7 +95,7 @@
  # CASES
  
  CASES = {
-@@ -151,6 +188,11 @@
+@@ -154,6 +194,11 @@
      "dense": (5, dense_map, (heavy_image(41), random_image(42))),
  }
  
@@ -91,7 +107,7 @@
  
  def hex_line(value, digits):
      return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n"
-@@ -183,7 +225,7 @@
+@@ -186,7 +231,7 @@
  
  
  def build_case(name, options, files, report):
@@ -100,7 +116,7 @@
      options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
                              eco1=options.eco1, eco2=options.eco2)
      commands = order_writes(map_of())
-@@ -270,7 +312,8 @@
+@@ -273,7 +318,8 @@
  def generate(options):
      files = {}
      report = []
