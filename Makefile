@@ -4,9 +4,8 @@ LEVELS := $(PARTITIONS) dce
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/handoff.mk
 
-.PHONY: lint model-test bench signoff FORCE
+.PHONY: lint model-test bench signoff signoff-base FORCE
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
@@ -113,8 +112,13 @@ SIGNOFF_ARGS ?=
 $(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
 	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
 
-# One level at a time, partitions first, since the top's check reads their results.
-signoff:
+# One level at a time, partitions first, since the top's check reads their
+# results; the base revision and its own checks, then the ECO revision
+# (eco/eco.mk), whose stages start from the base's routed databases.
+signoff: signoff-base
+	$(MAKE) eco-signoff
+
+signoff-base:
 	$(MAKE) signoff-dce_lane
 	$(MAKE) signoff-dce_x
 	$(MAKE) signoff-dce
@@ -132,3 +136,5 @@ doc/images/dce.png: $(BUILD)/dce/final.png
 
 include scripts/checks.mk
 include eco/eco.mk
+# After the ECO rules, whose build folder it reads
+include flow/handoff.mk

@@ -39,6 +39,36 @@ pin order                    ``LEVEL.pins``: edge, order along it, name,
   level's SDC without its driving cell, so that the instantiating level's own
   drivers time the inputs.
 
+The ECO revision
+----------------
+
+``build/handoff/eco/LEVEL/`` holds the same views for the ECO revision (ECO 1
+in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
+
+* Function. A pixel under a weak beamlet whose w is below 128 refuses every
+  share, from its own lane and over the spill bus, and the refused dose goes
+  to its lane's dropped-dose counter, so the dose balance holds as before
+  (ECO 1). The remainder of a pixel's dose split goes to pass k mod 4 of
+  position k instead of pass 0 (ECO 2). On-times and the dropped-dose
+  counters differ from the base revision's for the same tiles and status
+  map; ports, frames, registers, latency and throughput do not. No register
+  tells the two revisions apart.
+* Layout. The top's database, netlist and DEF are the base revision's; only
+  its GDS is merged again with the partitions' new layouts. Each partition
+  keeps its outline, pins, pin order, clock tree and the placement of its
+  untouched cells; the ECO cells stand in its base layers (spare cells where
+  they served, new cells otherwise), so the partition's GDS changes on the
+  base layers too, not only in metal. The LEF abstracts keep their pins and
+  may differ in their routing obstructions.
+* Timing views. The lane's Liberty views change on the ``spill_*_in``
+  inputs, whose paths now pass the accept gate (the specification's 100 ps
+  that ECO 1 may take in the accept stage); X's change only where the
+  splitter's select moved. The top is signed off again against these views
+  with the same margins.
+* Status. The ECO revision's sign-off state and figures are in the README's
+  status section and its run records. The hand-off of this revision is for
+  integration trials until that sign-off passes.
+
 Placing the block
 -----------------
 

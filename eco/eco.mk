@@ -153,18 +153,19 @@ endef
 $(foreach level,$(eco_levels),$(if $(filter $(eco_step_$(level)),$(ECO_STEPS)),$(eval $(call eco_level,$(level)))))
 
 # TOP
-# The top's database is the base's. Its DEF and netlist are copied, and its GDS
-# is merged again with the partitions' layouts of the revision.
+# The top's database is the base's. Its database, DEF and netlists are copied,
+# and its GDS is merged again with the partitions' layouts of the revision.
 eco_top_partitions := $(FLOW_PARTITIONS)
 eco_top_folders = $(foreach partition,$(eco_top_partitions),$(call eco_folder,$(partition)))
+eco_top_copies := final.odb final.def final.v final_pg.v
 
 $(ECO_BUILD)/dce/final.stamp: flow-force
-	$(call flow_stamp,build/dce/final.def build/dce/final.v flow/steps/gds.py \
+	$(call flow_stamp,$(addprefix build/dce/,$(eco_top_copies)) flow/steps/gds.py \
 	  $(foreach folder,$(eco_top_folders),$(folder)/final.gds $(folder)/views/$(notdir $(folder)).lef))
 
-$(ECO_BUILD)/dce/final.def $(ECO_BUILD)/dce/final.v $(ECO_BUILD)/dce/final.gds &: $(ECO_BUILD)/dce/final.stamp
+$(addprefix $(ECO_BUILD)/dce/,$(eco_top_copies) final.gds) &: $(ECO_BUILD)/dce/final.stamp
 	@mkdir -p $(ECO_BUILD)/dce/logs
-	cp build/dce/final.def build/dce/final.v $(ECO_BUILD)/dce/
+	cp $(addprefix build/dce/,$(eco_top_copies)) $(ECO_BUILD)/dce/
 	FLOW_LEVEL=dce FLOW_BUILD=$(ECO_BUILD)/dce FLOW_PARTITIONS="$(eco_top_partitions)" FLOW_PARTITION_FOLDERS="$(eco_top_folders)" \
 	  klayout -zz -r flow/steps/gds.py > $(ECO_BUILD)/dce/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/dce/logs/gds.log; exit 1; }
 	$(call eco_env,dce) FLOW_IMAGE_STAGE=final FLOW_IMAGE_RESOLUTION=$(FLOW_IMAGE_RESOLUTION) \

@@ -3,11 +3,14 @@
 # build/handoff/REVISION/LEVEL/ with the routed database and DEF, GDS,
 # netlists, SPEF at each corner, SDC by mode, LEF abstract, Liberty at SS, TT
 # and FF, and the pin order as placed. A revision's layouts stand under
-# HANDOFF_BUILD_<revision>; the base revision's are build/LEVEL. The kit has
-# one extraction rules file, so the three corners' SPEF files hold the same
-# extraction, as in sign-off. None of this is committed.
-HANDOFF_REVISIONS ?= base
+# HANDOFF_BUILD_<revision>: the base revision's are build/LEVEL, the ECO
+# revision's $(ECO_BUILD)/LEVEL (eco/eco.mk, with both ECOs; its top is the
+# base top's database with the GDS merged again). The kit has one extraction
+# rules file, so the three corners' SPEF files hold the same extraction, as in
+# sign-off. None of this is committed.
+HANDOFF_REVISIONS ?= base eco
 HANDOFF_BUILD_base := build
+HANDOFF_BUILD_eco := $(ECO_BUILD)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 handoff_lefs = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
