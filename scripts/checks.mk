@@ -5,7 +5,7 @@ CHECKS_TIMEOUT ?= 1800
 checks_platform = $(FLOW_HOME)/platforms/asap7
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
+.PHONY: checks check-crosstalk check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
 .SECONDEXPANSION:
 
 checks:
@@ -168,6 +168,54 @@ check-clock-slew:
 	@status=0; $(if $(slew_sessions),$(checks_make) $(slew_sessions) || status=$$?;) \
 	python3 scripts/clock_slew.py --sdc-dir $(CHECKS_SDC_DIR) --timing $(CHECKS)/timing --corners $(CHECKS_CORNERS) \
 	  --prior $$status --report $(CHECKS)/clock-slew.rpt || status=1; exit $$status
+
+# CROSSTALK BOUND
+# No timer here computes crosstalk delay, and the top's layout does without the
+# router's buffering against it (its flow setup), so its long buses have no
+# other check. The bound: flat timing in func with the coupling capacitance of
+# every signal net of the top counted twice at SS (every neighbour switching
+# against, for setup) and not at all at FF (every neighbour switching with, for
+# hold), all at once (scripts/crosstalk_spef.py). Clock nets keep theirs, as
+# the clock uncertainty stands for crosstalk on the tree, and the partitions'
+# parasitics are read as extracted, since their layouts keep the router's
+# buffering. Not in 'checks': it is a bound, pessimistic by design, and its
+# result is reported as it stands.
+xtalk_factor_ss := 2
+xtalk_factor_ff := 0
+xtalk_sessions = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/crosstalk/dce/func-$(corner).txt)
+xtalk_spefs = - $(CHECKS)/crosstalk/spef/dce-$(1).spef \
+  $(foreach pair,$(check_instances_dce),$(firstword $(subst :, ,$(pair))) $(CHECKS)/parasitics/$(lastword $(subst :, ,$(pair)))/$(1).spef)
+
+$(CHECKS)/crosstalk/spef/dce-%.spef: $(CHECKS)/parasitics/dce/%.spef $(BUILD)/dce/final.def scripts/crosstalk_spef.py
+	@mkdir -p $(@D)
+	@python3 scripts/crosstalk_spef.py --spef $< --def $(BUILD)/dce/final.def --factor $(xtalk_factor_$*) --out $@.part
+	@mv $@.part $@
+
+$(CHECKS)/crosstalk/dce/func-%.txt: $(CHECKS)/crosstalk/spef/dce-%.spef $$(call check_session_inputs,dce/func-$$*)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "crosstalk session dce/func-$*"
+	@env -u SDC_SCAN_ENABLE_FREE -u SDC_NO_DRIVING_CELL \
+	  CHECK_LEVEL=dce CHECK_MODE=func CHECK_CORNER=$* \
+	  CHECK_NETLISTS="$(call check_netlists,dce)" CHECK_SPEFS="$(call xtalk_spefs,$*)" \
+	  CHECK_SDC=$(CHECKS_SDC_DIR)/dce.func.sdc \
+	  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(TIMER_SETUP)" CHECK_THREADS=$(TOOL_THREADS) \
+	  CHECK_PATHS=$(CHECKS)/crosstalk/dce/func-$*.paths CHECK_FIGURES=$@ \
+	  timeout $(CHECKS_TIMEOUT) $(ROUTER_EXE) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/crosstalk/dce/func-$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/crosstalk/dce/func-$*.log; exit 1; }
+
+.PRECIOUS: $(CHECKS)/crosstalk/dce/func-%.txt $(CHECKS)/crosstalk/spef/dce-%.spef
+
+check-crosstalk:
+	@mkdir -p $(CHECKS)
+	@prior=0; $(checks_make) $(xtalk_sessions) || prior=$$?; status=$$prior; \
+	python3 scripts/limits.py --title "crosstalk bound, top signal coupling x$(xtalk_factor_ss) at SS: setup (ps)" \
+	  --report $(CHECKS)/crosstalk-setup.rpt --prior $$prior --min setup_wns_ps=0 --max unannotated_nets=0 \
+	  --list 'setup_*' --list unannotated_nets $(CHECKS)/crosstalk/dce/func-ss.txt || status=1; \
+	python3 scripts/limits.py --title "crosstalk bound, top signal coupling x$(xtalk_factor_ff) at FF: hold (ps)" \
+	  --report $(CHECKS)/crosstalk-hold.rpt --prior $$prior --min hold_wns_ps=0 --max unannotated_nets=0 \
+	  --list 'hold_*' --list unannotated_nets $(CHECKS)/crosstalk/dce/func-ff.txt || status=1; \
+	exit $$status
 
 # MEMORY USE
 # Every run of the top testbench on the RTL, with tb/regfile_check.sv bound to
