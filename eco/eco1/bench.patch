@@ -35,23 +35,39 @@
  
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -106,10 +106,13 @@
+@@ -104,12 +104,27 @@
+ 
+ 
  def trim_map():
-     """Every trim at every position: row b takes trim b - 32. The beamlets are
-     weak with a small fraction, so residuals saturate, every pixel spills into
+-    """Every trim at every position: row b takes trim b - 32. The beamlets are
+-    weak with a small fraction, so residuals saturate, every pixel spills into
 -    its neighbours, and most commands pass Cmax, which the on-time then shows."""
-+    its neighbours, and most commands pass Cmax, which the on-time then shows.
-+    With ECO 1 a weak beamlet whose w is below 128 refuses every share, and its
-+    command would then stay below Cmax at every trim: the fractions carry w[7]
-+    (132 to 195), which keeps the shares coming in and the commands above Cmax."""
++    """Trims at every position, for the ECO revision. In the base every row is
++    weak with a small fraction, but with ECO 1 such a pixel refuses every
++    share, no residual builds up from shares, and no command passes Cmax. Here
++    rows 0 to 15 stay weak with a small fraction (trims -32 to -17), and spill
++    from residuals held at 127; rows 16 to 47 are dead, accept the shares and
++    build residuals of up to 127; rows 48 to 63 are weak with w = 128, the
++    smallest that accepts, and take trims -8 to 7. A pixel row meets the three
++    blocks in its passes (b = u + 16p), and the model gives commands above
++    Cmax at trims of 5 and below at 63 of the 64 positions (none at position
++    0, which takes shares from one side only), and above Cmax(t) for each trim
++    t from 1 to 7 at 60 to 63 positions. Trims -16 to -9 and 8 to 31 are not
++    taken by a driving beamlet in this case."""
      commands = [(4, 0, 0, make_entry(GOOD, 0))]
      for b in range(64):
 -        commands.append((3, b, 0, make_entry(WEAK, b - 32, 4 + b)))
-+        commands.append((3, b, 0, make_entry(WEAK, b - 32, 128 + 4 + b)))
++        if b < 16:
++            entry = make_entry(WEAK, b - 32, 4 + b)
++        elif b < 48:
++            entry = make_entry(DEAD, b - 32, 4 + b)
++        else:
++            entry = make_entry(WEAK, b - 56, 128)
++        commands.append((3, b, 0, entry))
      return commands
  
  
-@@ -144,6 +147,43 @@
+@@ -144,6 +159,43 @@
      return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
  
  
@@ -95,7 +111,7 @@
  # CASES
  
  CASES = {
-@@ -154,6 +194,11 @@
+@@ -154,6 +206,11 @@
      "dense": (5, dense_map, (heavy_image(41), random_image(42))),
  }
  
@@ -107,7 +123,7 @@
  
  def hex_line(value, digits):
      return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n"
-@@ -186,7 +231,7 @@
+@@ -186,7 +243,7 @@
  
  
  def build_case(name, options, files, report):
@@ -116,7 +132,7 @@
      options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
                              eco1=options.eco1, eco2=options.eco2)
      commands = order_writes(map_of())
-@@ -273,7 +318,8 @@
+@@ -273,7 +330,8 @@
  def generate(options):
      files = {}
      report = []
