@@ -32,4 +32,10 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 9     dce_lane_eco  sign-off  +10.2        0         +8.9              0     3,619         `ECO revision <r09-eco-revision.rst>`_
 9     dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
 9     dce_eco       sign-off  +129.7       0         +4.9              0     1,270
+10    dce_lane      sign-off  +38.7        0         +9.4              0     3,547         `both revisions, one make <r10-both-revisions.rst>`_
+10    dce_x         sign-off  +33.0        0         +5.1              0     1,672
+10    dce           sign-off  +129.7       0         +4.9              0     1,270
+10    dce_lane_eco  sign-off  +10.1        0         +8.7              0     3,614
+10    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
+10    dce_eco       sign-off  +129.7       0         +4.9              0     1,270
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================

@@ -49,18 +49,18 @@ dce_lane,wire_length_um,138349
 dce_lane_eco,bench_ontimes_per_cycle,64
 dce_lane_eco,bench_traffic_end_ns,21820.5
 dce_lane_eco,bench_traffic_start_ns,18924.6
-dce_lane_eco,cell_area_um2,3618.55
+dce_lane_eco,cell_area_um2,3614.45
 dce_lane_eco,core_area_um2,12214.5
 dce_lane_eco,die_area_um2,12720.3
 dce_lane_eco,excepted_endpoints,0
 dce_lane_eco,exceptions,1
-dce_lane_eco,hold_slack_ns,0.008861
+dce_lane_eco,hold_slack_ns,0.008741
 dce_lane_eco,period_ns,0.943
-dce_lane_eco,power_mw,16.7243
-dce_lane_eco,setup_slack_ns,0.010231
+dce_lane_eco,power_mw,16.7242
+dce_lane_eco,setup_slack_ns,0.010128
 dce_lane_eco,synth_cells,22712
 dce_lane_eco,timed_endpoints,17136
-dce_lane_eco,wire_length_um,141012
+dce_lane_eco,wire_length_um,140986
 dce_x,bench_ontimes_per_cycle,64
 dce_x,bench_traffic_end_ns,21820.5
 dce_x,bench_traffic_start_ns,18924.6

@@ -1,7 +1,7 @@
 flat timing of dce with its partitions, setup and hold (ps)
 
 build/eco/checks/timing/dce/func-ss.txt
-  setup_wns_ps                        10.13  at least 0  pass
+  setup_wns_ps                        10.01  at least 0  pass
   setup_tns_ps                         0.00
   hold_wns_ps                         20.22  at least 0  pass
   hold_tns_ps                          0.00
@@ -13,7 +13,7 @@ build/eco/checks/timing/dce/func-ss.txt
   ring_clk_unreached_sinks                0  at most 0  pass
 
 build/eco/checks/timing/dce/func-ff.txt
-  setup_wns_ps                       310.89  at least 0  pass
+  setup_wns_ps                       310.92  at least 0  pass
   setup_tns_ps                         0.00
   hold_wns_ps                          4.87  at least 0  pass
   hold_tns_ps                          0.00
