@@ -58,13 +58,15 @@ in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
   keeps its outline, pins, pin order, clock tree and the placement of its
   untouched cells; the ECO cells stand in its base layers (spare cells where
   they served, new cells otherwise), so the partition's GDS changes on the
-  base layers too, not only in metal. The LEF abstracts keep their pins and
-  may differ in their routing obstructions.
+  base layers too, not only in metal. In run 10's hand-off both partitions'
+  LEF abstracts and pin order files equal the base revision's, and the top's
+  database and netlist are the same files.
 * Timing views. The lane's Liberty views change on the ``spill_*_in``
   inputs, whose paths now pass the accept gate (the specification's 100 ps
-  that ECO 1 may take in the accept stage); X's change only where the
-  splitter's select moved. The top is signed off again against these views
-  with the same margins.
+  that ECO 1 may take in the accept stage): by up to 41 ps at SS in run 10's
+  hand-off, and by up to 14 ps on 7 ``spill_west_out`` bits. In X's views the
+  changes read were fractions of a picosecond. The top is signed off again
+  against these views with the same margins.
 * Status. The ECO revision's sign-off state and figures are in the README's
   status section and its run records. The hand-off of this revision is for
   integration trials until that sign-off passes.
