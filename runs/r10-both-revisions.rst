@@ -120,3 +120,30 @@ The bound is pessimistic by design (every neighbour of every net switching
 the wrong way at once, Miller factor 2 and 0). A timer with crosstalk delay
 would give the real figures; none is on this machine. The check stays out of
 ``make checks`` and its result stands as an open item.
+
+Release bars
+------------
+
+After the make, ``signoff run signoff/NAME.toml --release -j 8`` in the same
+clone, one configuration at a time, each with its own ``--out``. ``record``
+then compares the figures with ``runs/signoff.csv`` as the make wrote it.
+The verdict lines are in ``excerpts/release-*.txt``.
+
+============= ============ ==================================================
+configuration verdict      time
+============= ============ ==================================================
+dce_lane      PASS         937 s, 29 passed (record 17 of 17)
+dce_x         PASS         575 s, 29 passed
+dce           PASS         1,683 s, 30 passed
+dce_x_eco     PASS         678 s, 30 passed
+============= ============ ==================================================
+
+dce_lane_eco and dce_eco were not run with ``--release``: they have open
+items on ``signoff/pending``, and the release bars allow none.
+
+The hand-off views of both revisions (``make handoff``) were built in the
+same clone after the make, with exit 0: both partitions' LEF abstracts and
+pin order files equal between the revisions, and the ECO top's database and
+netlist are the base top's files; the lane's SS Liberty differs on the
+``spill_*_in`` inputs by up to 41 ps and on 7 ``spill_west_out`` bits by up
+to 14 ps.
