@@ -7,7 +7,12 @@ revision (synthesis, layout, views, sign-off of dce_lane, dce_x and dce, then
 ``make checks``), then the ECO revision (``make eco-signoff``: patched tree
 and synthesis, the ECO stage on the base's routed databases, sign-off of
 dce_lane_eco, dce_x_eco and dce_eco, then ``make eco-checks``). Layouts at 8
-threads. Commits after c28f5c5 change records and documents only.
+threads. Commits after c28f5c5 change records and documents, except one
+that folds the timing-session recipe of the own checks and the crosstalk
+bound into one make function and tidies the crosstalk script: in run 10's
+clone it gave the same flat timing, clock tree and crosstalk figures, the
+same scaled SPEF byte for byte, and still failed flat timing on a 600 ps
+clock.
 
 Two earlier starts at caee156 and 5c1c661 were stopped by hand before any
 sign-off verdict (the first for a stale pending row, the second because a

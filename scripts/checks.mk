@@ -61,19 +61,26 @@ check_session_inputs = $(call check_netlists,$(call check_level,$(1))) \
   $(wildcard $(CHECKS_SDC_DIR)/$(call check_level,$(1)).*.sdc) $(addprefix $(CHECKS)/liberty/,$(checks_sequential_libs)) \
   scripts/flat_timing.tcl $(TIMER_SETUP)
 
+# $(call run_timing_session,SESSION,SPEFS,STEM): one session of
+# scripts/flat_timing.tcl, SESSION as LEVEL/MODE-CORNER, with the parasitics
+# SPEFS ('-' for the level's own file, else instance and file), figures in
+# STEM.txt and paths and log beside it.
+define run_timing_session
+@mkdir -p $(dir $(3))
+@rm -f $(3).txt
+@echo "timing session $(1): $(3).txt"
+@env -u SDC_SCAN_ENABLE_FREE -u SDC_NO_DRIVING_CELL \
+  CHECK_LEVEL=$(call check_level,$(1)) CHECK_MODE=$(call check_mode,$(1)) CHECK_CORNER=$(call check_corner,$(1)) \
+  CHECK_NETLISTS="$(call check_netlists,$(call check_level,$(1)))" CHECK_SPEFS="$(2)" \
+  CHECK_SDC=$(CHECKS_SDC_DIR)/$(call check_level,$(1)).$(call check_mode,$(1)).sdc \
+  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(TIMER_SETUP)" CHECK_THREADS=$(TOOL_THREADS) \
+  CHECK_PATHS=$(3).paths CHECK_FIGURES=$(3).txt \
+  timeout $(CHECKS_TIMEOUT) $(ROUTER_EXE) -no_init -exit scripts/flat_timing.tcl > $(3).log 2>&1 \
+  || { tail -20 $(3).log; exit 1; }
+endef
+
 $(CHECKS)/timing/%.txt: $$(call check_session_inputs,$$*)
-	@mkdir -p $(@D)
-	@rm -f $@
-	@echo "timing session $*"
-	@env -u SDC_SCAN_ENABLE_FREE -u SDC_NO_DRIVING_CELL \
-	  CHECK_LEVEL=$(call check_level,$*) CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) \
-	  CHECK_NETLISTS="$(call check_netlists,$(call check_level,$*))" \
-	  CHECK_SPEFS="$(call check_spefs,$(call check_level,$*),$(call check_corner,$*))" \
-	  CHECK_SDC=$(CHECKS_SDC_DIR)/$(call check_level,$*).$(call check_mode,$*).sdc \
-	  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(TIMER_SETUP)" CHECK_THREADS=$(TOOL_THREADS) \
-	  CHECK_PATHS=$(CHECKS)/timing/$*.paths CHECK_FIGURES=$@ \
-	  timeout $(CHECKS_TIMEOUT) $(ROUTER_EXE) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/timing/$*.log 2>&1 \
-	  || { tail -20 $(CHECKS)/timing/$*.log; exit 1; }
+	$(call run_timing_session,$*,$(call check_spefs,$(call check_level,$*),$(call check_corner,$*)),$(CHECKS)/timing/$*)
 
 .PRECIOUS: $(CHECKS)/liberty/%.lib $(CHECKS)/parasitics/%.spef $(CHECKS)/timing/%.txt
 
@@ -192,17 +199,7 @@ $(CHECKS)/crosstalk/spef/dce-%.spef: $(CHECKS)/parasitics/dce/%.spef $(BUILD)/dc
 	@mv $@.part $@
 
 $(CHECKS)/crosstalk/dce/func-%.txt: $(CHECKS)/crosstalk/spef/dce-%.spef $$(call check_session_inputs,dce/func-$$*)
-	@mkdir -p $(@D)
-	@rm -f $@
-	@echo "crosstalk session dce/func-$*"
-	@env -u SDC_SCAN_ENABLE_FREE -u SDC_NO_DRIVING_CELL \
-	  CHECK_LEVEL=dce CHECK_MODE=func CHECK_CORNER=$* \
-	  CHECK_NETLISTS="$(call check_netlists,dce)" CHECK_SPEFS="$(call xtalk_spefs,$*)" \
-	  CHECK_SDC=$(CHECKS_SDC_DIR)/dce.func.sdc \
-	  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(TIMER_SETUP)" CHECK_THREADS=$(TOOL_THREADS) \
-	  CHECK_PATHS=$(CHECKS)/crosstalk/dce/func-$*.paths CHECK_FIGURES=$@ \
-	  timeout $(CHECKS_TIMEOUT) $(ROUTER_EXE) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/crosstalk/dce/func-$*.log 2>&1 \
-	  || { tail -20 $(CHECKS)/crosstalk/dce/func-$*.log; exit 1; }
+	$(call run_timing_session,dce/func-$*,$(call xtalk_spefs,$*),$(CHECKS)/crosstalk/dce/func-$*)
 
 .PRECIOUS: $(CHECKS)/crosstalk/dce/func-%.txt $(CHECKS)/crosstalk/spef/dce-%.spef
 

@@ -17,6 +17,10 @@ import sys
 PARTS = {"*CONN", "*CAP", "*RES", "*INDUC"}
 
 
+def unescape(name):
+    return name.replace("\\", "")
+
+
 def clock_nets(def_path):
     """Names of the nets that the DEF marks USE CLOCK."""
     names = set()
@@ -37,18 +41,14 @@ def clock_nets(def_path):
             if words[0] == "-":
                 name = words[1]
             if name is not None and "USE" in words:
-                use = words[words.index("USE") + 1] if words.index("USE") + 1 < len(words) else ""
-                if use == "CLOCK":
-                    names.add(name.replace("\\", ""))
+                use = words.index("USE")
+                if words[use + 1:use + 2] == ["CLOCK"]:
+                    names.add(unescape(name))
             if words[-1] == ";":
                 name = None
     if not names:
         raise ValueError(f"{def_path}: no net with USE CLOCK")
     return names
-
-
-def unescape(name):
-    return name.replace("\\", "")
 
 
 def scale(spef_path, out_path, factor, clocks):
