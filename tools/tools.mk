@@ -17,6 +17,9 @@ EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE_TOOL) --version 2>/dev/null | head 
 ROUTER_EXE := $(shell sh -c 'command -v $(ROUTER_TOOL)')
 # Settings of this router that OpenROAD lacks, sourced by the flow after each load
 ROUTER_SETTINGS := tools/router_settings.tcl
+# Timer setup of the own checks' crosstalk estimate (scripts/checks.mk): the
+# router's timer with coupling by timing windows, all else neutral
+CROSSTALK_TIMER_SETUP := tools/crosstalk_timer.tcl
 
 # SYNTHESIS
 # $(call synthesize,top,output folder,sdc,black boxes,extra liberty,reset ports,sources)
