@@ -61,10 +61,11 @@ check_session_inputs = $(call check_netlists,$(call check_level,$(1))) \
   $(wildcard $(CHECKS_SDC_DIR)/$(call check_level,$(1)).*.sdc) $(addprefix $(CHECKS)/liberty/,$(checks_sequential_libs)) \
   scripts/flat_timing.tcl $(TIMER_SETUP)
 
-# $(call run_timing_session,SESSION,SPEFS,STEM): one session of
+# $(call run_timing_session,SESSION,SPEFS,STEM[,SETUP]): one session of
 # scripts/flat_timing.tcl, SESSION as LEVEL/MODE-CORNER, with the parasitics
 # SPEFS ('-' for the level's own file, else instance and file), figures in
-# STEM.txt and paths and log beside it.
+# STEM.txt and paths and log beside it. SETUP, if given, is the timer setup in
+# place of TIMER_SETUP.
 define run_timing_session
 @mkdir -p $(dir $(3))
 @rm -f $(3).txt
@@ -73,7 +74,7 @@ define run_timing_session
   CHECK_LEVEL=$(call check_level,$(1)) CHECK_MODE=$(call check_mode,$(1)) CHECK_CORNER=$(call check_corner,$(1)) \
   CHECK_NETLISTS="$(call check_netlists,$(call check_level,$(1)))" CHECK_SPEFS="$(2)" \
   CHECK_SDC=$(CHECKS_SDC_DIR)/$(call check_level,$(1)).$(call check_mode,$(1)).sdc \
-  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(TIMER_SETUP)" CHECK_THREADS=$(TOOL_THREADS) \
+  CHECK_LIBERTY=$(CHECKS)/liberty CHECK_TIMER_SETUP="$(or $(4),$(TIMER_SETUP))" CHECK_THREADS=$(TOOL_THREADS) \
   CHECK_PATHS=$(3).paths CHECK_FIGURES=$(3).txt \
   timeout $(CHECKS_TIMEOUT) $(ROUTER_EXE) -no_init -exit scripts/flat_timing.tcl > $(3).log 2>&1 \
   || { tail -20 $(3).log; exit 1; }
@@ -177,16 +178,25 @@ check-clock-slew:
 	  --prior $$status --report $(CHECKS)/clock-slew.rpt || status=1; exit $$status
 
 # CROSSTALK BOUND
-# No timer here computes crosstalk delay, and the top's layout does without the
+# CROSSTALK
+# Sign-off times without crosstalk, and the top's layout does without the
 # router's buffering against it (its flow setup), so its long buses have no
-# other check. The bound: flat timing in func with the coupling capacitance of
+# other check. Two measures, both reported as they stand and neither in
+# 'checks'.
+#
+# The bound: flat timing in func with the coupling capacitance of
 # every signal net of the top counted twice at SS (every neighbour switching
 # against, for setup) and not at all at FF (every neighbour switching with, for
 # hold), all at once (scripts/crosstalk_spef.py). Clock nets keep theirs, as
 # the clock uncertainty stands for crosstalk on the tree, and the partitions'
 # parasitics are read as extracted, since their layouts keep the router's
-# buffering. Not in 'checks': it is a bound, pessimistic by design, and its
-# result is reported as it stands.
+# buffering. It is a bound, pessimistic by design.
+#
+# The estimate: flat timing in func with the router's timer delaying late
+# edges and hastening early ones by each net's coupled share of wire and by the
+# neighbours whose timing windows meet it (CROSSTALK_TIMER_SETUP of the tool
+# include), on every net of all levels, clock nets included, with the
+# parasitics as extracted. Setup at SS, hold at SS and FF.
 xtalk_factor_ss := 2
 xtalk_factor_ff := 0
 xtalk_sessions = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/crosstalk/dce/func-$(corner).txt)
@@ -201,17 +211,29 @@ $(CHECKS)/crosstalk/spef/dce-%.spef: $(CHECKS)/parasitics/dce/%.spef $(BUILD)/dc
 $(CHECKS)/crosstalk/dce/func-%.txt: $(CHECKS)/crosstalk/spef/dce-%.spef $$(call check_session_inputs,dce/func-$$*)
 	$(call run_timing_session,dce/func-$*,$(call xtalk_spefs,$*),$(CHECKS)/crosstalk/dce/func-$*)
 
-.PRECIOUS: $(CHECKS)/crosstalk/dce/func-%.txt $(CHECKS)/crosstalk/spef/dce-%.spef
+xtalk_window_sessions = $(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/crosstalk/windows/dce/func-$(corner).txt)
+
+$(CHECKS)/crosstalk/windows/dce/func-%.txt: $$(call check_session_inputs,dce/func-$$*) $(CROSSTALK_TIMER_SETUP)
+	@test -n "$(CROSSTALK_TIMER_SETUP)" || { echo "crosstalk: the tool include names no timer setup for the estimate"; exit 1; }
+	$(call run_timing_session,dce/func-$*,$(call check_spefs,dce,$*),$(CHECKS)/crosstalk/windows/dce/func-$*,$(CROSSTALK_TIMER_SETUP))
+
+.PRECIOUS: $(CHECKS)/crosstalk/dce/func-%.txt $(CHECKS)/crosstalk/spef/dce-%.spef $(CHECKS)/crosstalk/windows/dce/func-%.txt
 
 check-crosstalk:
 	@mkdir -p $(CHECKS)
-	@prior=0; $(checks_make) $(xtalk_sessions) || prior=$$?; status=$$prior; \
+	@prior=0; $(checks_make) $(xtalk_sessions) $(xtalk_window_sessions) || prior=$$?; status=$$prior; \
 	python3 scripts/limits.py --title "crosstalk bound, top signal coupling x$(xtalk_factor_ss) at SS: setup (ps)" \
 	  --report $(CHECKS)/crosstalk-setup.rpt --prior $$prior --min setup_wns_ps=0 --max unannotated_nets=0 \
 	  --list 'setup_*' --list unannotated_nets $(CHECKS)/crosstalk/dce/func-ss.txt || status=1; \
 	python3 scripts/limits.py --title "crosstalk bound, top signal coupling x$(xtalk_factor_ff) at FF: hold (ps)" \
 	  --report $(CHECKS)/crosstalk-hold.rpt --prior $$prior --min hold_wns_ps=0 --max unannotated_nets=0 \
 	  --list 'hold_*' --list unannotated_nets $(CHECKS)/crosstalk/dce/func-ff.txt || status=1; \
+	python3 scripts/limits.py --title "crosstalk estimate by timing windows, every net: setup at SS (ps)" \
+	  --report $(CHECKS)/crosstalk-windows-setup.rpt --prior $$prior --min setup_wns_ps=0 --max unannotated_nets=0 \
+	  --list 'setup_*' --list unannotated_nets $(CHECKS)/crosstalk/windows/dce/func-ss.txt || status=1; \
+	python3 scripts/limits.py --title "crosstalk estimate by timing windows, every net: hold at SS and FF (ps)" \
+	  --report $(CHECKS)/crosstalk-windows-hold.rpt --prior $$prior --min hold_wns_ps=0 --max unannotated_nets=0 \
+	  --list 'hold_*' --list unannotated_nets $(xtalk_window_sessions) || status=1; \
 	exit $$status
 
 # MEMORY USE
