@@ -37,6 +37,12 @@
 #                      layouts merged into its GDS again
 #   eco-equiv-LEVEL    the project's equivalence proof of the ECO netlist
 #                      against the patched RTL
+#   eco-register-proof-LEVEL
+#                      the own register-by-register proof of the routed ECO
+#                      netlist against the patched synthesis
+#                      (scripts/register_proof.py), which stands in for
+#                      sign-off's equivalence check where that leaves
+#                      registers undecided
 #   eco-bench          the bench's runs on the revision
 #   eco-checks         the project's own checks on the revision: flat timing,
 #                      clock tree (skew and insertion), scan shift, four-state
@@ -79,7 +85,7 @@ eco_folder = $(if $(filter $(eco_step_$(1)),$(ECO_STEPS)),$(ECO_BUILD)/$(1),buil
 eco_env = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)
 
 .PHONY: eco-tree eco-bench eco-checks eco-signoff
-.PHONY: $(foreach level,$(eco_levels),eco-synth-$(level) eco-layout-$(level) eco-equiv-$(level)) eco-layout-dce
+.PHONY: $(foreach level,$(eco_levels),eco-synth-$(level) eco-layout-$(level) eco-equiv-$(level) eco-register-proof-$(level)) eco-layout-dce
 
 # TREE
 # The stamp holds the committed tree's id and the patches' checksums.
@@ -146,7 +152,32 @@ eco-layout-$(1): $(ECO_BUILD)/$(1)/final.odb $(ECO_BUILD)/$(1)/views/$(1).lef
 # synthesis gives the same generated names to other nets.
 eco-equiv-$(1): $(ECO_BUILD)/tree.done $(ECO_BUILD)/$(1)/final.v
 	$(eco_make) EQUIV_NETLIST_$(1)=$(ECO_BUILD)/$(1)/final.v EQUIV_HINTS_$(1)=build/$(1)/synth/hints $(ECO_BUILD)/$(1)/equiv/result
+
+# The proof writes its folder anew and leaves register_proof.pass only on a
+# pass, so a failed proof is run again.
+$(ECO_BUILD)/$(1)/register_proof.pass: $(ECO_BUILD)/$(1)/final.v $(ECO_BUILD)/$(1)/synth.v scripts/register_proof.py
+	@rm -f $$@
+	python3 scripts/register_proof.py --top $(1) --reference $(ECO_BUILD)/$(1)/synth.v --netlist $(ECO_BUILD)/$(1)/final.v \
+	  $(eco_proof_options) --out $(ECO_BUILD)/$(1)/register_proof > $(ECO_BUILD)/$(1)/register_proof.log 2>&1; \
+	  status=$$$$?; tail -8 $(ECO_BUILD)/$(1)/register_proof.log; [ $$$$status -eq 0 ] && cp $(ECO_BUILD)/$(1)/register_proof/report.txt $$@
+
+eco-register-proof-$(1): $(ECO_BUILD)/$(1)/register_proof.pass
 endef
+
+# OWN REGISTER PROOF
+# Standard cells are read by their Liberty functions at SS (the function is
+# the same at every corner), registers, clock gates and SRAMs stay boxes.
+# scan_en is held at 0 as in functional mode; the spare flops of the base
+# pair with no register of the synthesis; taps, fill and decap have neither
+# function nor connection.
+eco_proof_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eco_proof_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(eco_proof_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+eco_proof_box_libs = $(foreach vt,RVT LVT SLVT,$(eco_proof_lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(eco_proof_lib_dir)/fakeram7_64x256.lib $(eco_proof_lib_dir)/fakeregfile_128x64.lib
+ECO_PROOF_JOBS ?= 8
+eco_proof_options = $(addprefix --lib ,$(eco_proof_libs)) $(addprefix --box-lib ,$(eco_proof_box_libs)) \
+  --tie scan_en=0 --unpaired 'spare_*' --drop 'TAPCELL_ASAP7_75t_*' --drop 'FILLER*_ASAP7_75t_*' --drop 'DECAPx*_ASAP7_75t_*' \
+  --jobs $(ECO_PROOF_JOBS) --timeout 900
 
 # Only the levels of ECO_STEPS get these rules: the others keep their base
 # build, which nothing here may write.
@@ -198,6 +229,7 @@ checks-eco-run:
 eco-signoff:
 	$(MAKE) eco-tree eco-synth-dce_lane eco-synth-dce_x eco-layout-dce_lane eco-layout-dce_x
 	signoff run signoff/dce_lane_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) eco-register-proof-dce_lane
 	signoff run signoff/dce_x_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
 	$(MAKE) eco-layout-dce
 	signoff run signoff/dce_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
