@@ -35,6 +35,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;")
 BIT_INDEX = re.compile(r"\[(\d+)\][^\[]*$")
@@ -44,13 +45,35 @@ class ProofError(Exception):
     pass
 
 
+STOP = threading.Event()      # set once enough differences are found
+LIVE = set()                  # processes running, to end them at a stop
+LIVE_LOCK = threading.Lock()
+
+
 def run(command, log, timeout):
+    """Exit status of COMMAND with its output in LOG; None on a time-out or a stop."""
+    if STOP.is_set():
+        return None
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT)
+        with LIVE_LOCK:
+            LIVE.add(process)
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            return None
-    return result.returncode
+            process.kill()
+            process.wait()
+            status = None
+        with LIVE_LOCK:
+            LIVE.discard(process)
+    return None if STOP.is_set() else status
+
+
+def stop_all():
+    STOP.set()
+    with LIVE_LOCK:
+        for process in LIVE:
+            process.kill()
 
 
 def plain_liberty(path, folder):
@@ -250,6 +273,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--max-differences", type=int, default=16,
+                        help="stop once this many registers are found to differ")
     args = parser.parse_args()
 
     folder = os.path.abspath(args.out)
@@ -319,15 +344,23 @@ def main():
         say(f"sweep: {len(pairs) - len(open_cones)} registers proved, {len(open_cones)} left to their own cones")
 
         results = {}
+        differences = 0
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {pool.submit(prove_cone, index, swept, folder, args.timeout): index for index in open_cones}
             for future in concurrent.futures.as_completed(futures):
                 results[futures[future]] = future.result()
+                if results[futures[future]][0] == "differs":
+                    differences += 1
+                    if differences == args.max_differences:
+                        say(f"stopped after {differences} registers that differ")
+                        stop_all()
         counts = {}
         for index in open_cones:
             outcome, engine = results[index]
+            if STOP.is_set() and outcome == "undecided":
+                outcome, engine = "not run", "the stop"
             counts[(outcome, engine)] = counts.get((outcome, engine), 0) + 1
-            if outcome != "proved":
+            if outcome in ("differs", "undecided"):
                 say(f"{outcome}: {pairs[index]} (cones/{index}.*.log)")
         for (outcome, engine), count in sorted(counts.items()):
             say(f"cones {outcome} by {engine}: {count}")
