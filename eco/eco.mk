@@ -161,7 +161,10 @@ $(ECO_BUILD)/$(1)/register_proof.pass: $(ECO_BUILD)/$(1)/final.v $(ECO_BUILD)/$(
 	  $(eco_proof_options) --out $(ECO_BUILD)/$(1)/register_proof > $(ECO_BUILD)/$(1)/register_proof.log 2>&1; \
 	  status=$$$$?; tail -8 $(ECO_BUILD)/$(1)/register_proof.log; [ $$$$status -eq 0 ] && cp $(ECO_BUILD)/$(1)/register_proof/report.txt $$@
 
-eco-register-proof-$(1): $(ECO_BUILD)/$(1)/register_proof.pass
+# As for eco-equiv, the synthesis of the patched tree is made by a make of
+# the revision's build, where its rule reads the tree's design files.
+eco-register-proof-$(1): $(ECO_BUILD)/tree.done $(ECO_BUILD)/$(1)/final.v
+	$(eco_make) $(ECO_BUILD)/$(1)/register_proof.pass
 endef
 
 # OWN REGISTER PROOF
