@@ -38,4 +38,10 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 10    dce_lane_eco  sign-off  +10.1        0         +8.7              0     3,614
 10    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
 10    dce_eco       sign-off  +129.7       0         +4.9              0     1,270
+11    dce_lane      sign-off  +38.7        0         +9.4              0     3,547         `register proof, crosstalk estimate <r11-register-proof.rst>`_
+11    dce_x         sign-off  +33.0        0         +5.1              0     1,672
+11    dce           sign-off  +129.7       0         +4.9              0     1,270
+11    dce_lane_eco  sign-off  +10.1        0         +8.7              0     3,614
+11    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
+11    dce_eco       sign-off  +129.7       0         +4.9              0     1,270
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
