@@ -123,7 +123,9 @@ above, hold TNS -2.7 ps). What was read, and what it says:
 
 The bound is pessimistic by design (every neighbour of every net switching
 the wrong way at once, Miller factor 2 and 0). A timer with crosstalk delay
-would give the real figures; none is on this machine. The check stays out of
+would give the real figures; none is on this machine (run 11's record
+corrects this: the router's timer times coupling by timing windows, and
+the check now runs it too). The check stays out of
 ``make checks`` and its result stands as an open item.
 
 Release bars

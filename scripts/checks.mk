@@ -177,8 +177,7 @@ check-clock-slew:
 	python3 scripts/clock_slew.py --sdc-dir $(CHECKS_SDC_DIR) --timing $(CHECKS)/timing --corners $(CHECKS_CORNERS) \
 	  --prior $$status --report $(CHECKS)/clock-slew.rpt || status=1; exit $$status
 
-# CROSSTALK BOUND
-# CROSSTALK
+# CROSSTALK BOUND AND ESTIMATE
 # Sign-off times without crosstalk, and the top's layout does without the
 # router's buffering against it (its flow setup), so its long buses have no
 # other check. Two measures, both reported as they stand and neither in

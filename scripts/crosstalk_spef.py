@@ -1,8 +1,9 @@
 """Writes a SPEF whose coupling capacitance is reduced to ground with a factor.
 
-The crosstalk bound (scripts/checks.mk, CROSSTALK BOUND) times the top with
-the coupling capacitance of every signal net counted FACTOR times: 2 for every
-neighbour switching against the net, 0 for every neighbour switching with it.
+The crosstalk bound (scripts/checks.mk, CROSSTALK BOUND AND ESTIMATE) times
+the top with the coupling capacitance of every signal net counted FACTOR
+times: 2 for every neighbour switching against the net, 0 for every
+neighbour switching with it.
 Clock nets (USE CLOCK in the DEF) keep their coupling at 1, since the clock
 uncertainty stands for crosstalk on the tree. Each coupling entry of a net's
 *CAP section becomes a ground capacitance on the net's own node, and the
