@@ -188,3 +188,15 @@ dce_eco       OPEN     +129.7 ps    +4.9 ps      1.49%  26 of 30  0      0
   hold +4.87 ps, skew 74.57 ps, insertion up to 410.8 ps at SS.
 
 ``runs/signoff.csv`` as the make wrote it equals run 10's.
+
+After the run
+-------------
+
+A reading of this session's change found that the proof's check on the
+cells it removes (taps, fill, decap: none may have a connection) could not
+fail: its selection expanded to no wire. Commit after 55741e6 mends it; on a
+small netlist with a filler cell that drives a net the new check stops
+Yosys (exit 1), and with a tap cell without connections it passes. The
+proof on run 11's ECO lane passed again with it (3,973 registers, the same
+engines' counts, 10.2 minutes on 8 jobs). The README's picture, made from
+run 11's top by the Makefile's rule, is byte-identical to the committed one.

@@ -96,10 +96,11 @@ def everted(side, netlist, top, libs, box_libs, drops, folder, timeout):
         for lib in libs:
             handle.write(f"read_liberty {lib}\n")
         handle.write(f"read_verilog {os.path.abspath(netlist)}\n")
-        # Cells without function or connection, such as taps, go first.
+        # Cells without function or connection, such as taps, go first; one
+        # with a connection stops the proof.
         for master in drops:
             handle.write(f"select -set dropped {top}/t:{master}\n")
-            handle.write("select -assert-none @dropped %x:+[*] @dropped %d w:* %i\n")
+            handle.write("select -assert-none @dropped %x @dropped %d\n")
             handle.write("delete @dropped\n")
         handle.write(f"hierarchy -check -top {top}\n")
         handle.write("flatten\n")
