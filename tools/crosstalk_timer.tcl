@@ -1,5 +1,7 @@
 # Timer setup of the crosstalk estimate (make check-crosstalk), sourced by the
-# flat timing session after the constraints. laypnr's sign-off aim delays late
+# flat timing session after the constraints, and of the layout flow's
+# crosstalk repair (flow/steps/xtalk.tcl), which crosstalk_timer_off.tcl ends
+# before the stage saves its database. laypnr's sign-off aim delays late
 # edges and hastens early ones by each net's coupled share of wire and by the
 # neighbours whose timing windows meet it; -coupling 2 asks for that in full.
 # Every other part of the aim is held neutral, so that the session differs

@@ -18,3 +18,11 @@ if {$::hold_pad_met} {
 if {!$::noise_repair} {
   set_signoff_parts -noise_cures 0
 }
+# Extraction: laypnr's timer reads the wires of extract_parasitics only after
+# write_spef and read_spef, or at once with -for_timing.
+set ::extract_timing_options {-for_timing}
+# Repair in place (the flow's crosstalk repair): laypnr's repair_timing may move
+# cells along late paths, place a crowded die again behind the clock tree and
+# rebuild cones of logic; these options end all three, so that it sizes and
+# adds cells only.
+set ::repair_in_place_options {-skip_cell_moves -skip_placing_again -skip_remap}

@@ -20,6 +20,9 @@ ROUTER_SETTINGS := tools/router_settings.tcl
 # Timer setup of the own checks' crosstalk estimate (scripts/checks.mk): the
 # router's timer with coupling by timing windows, all else neutral
 CROSSTALK_TIMER_SETUP := tools/crosstalk_timer.tcl
+# The layout flow's crosstalk repair turns the same timer on with that file and
+# off with this one
+CROSSTALK_TIMER_OFF := tools/crosstalk_timer_off.tcl
 
 # SYNTHESIS
 # $(call synthesize,top,output folder,sdc,black boxes,extra liberty,reset ports,sources)
