@@ -82,7 +82,7 @@ eco_case_runs = $(foreach step,$(ECO_STEPS),--case-run $(step) '$(eco_case_run_$
 eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(ECO_BUILD) DESIGNS=$(ECO_TREE)/designs
 # A level that no ECO of ECO_STEPS changes keeps its base build.
 eco_folder = $(if $(filter $(eco_step_$(1)),$(ECO_STEPS)),$(ECO_BUILD)/$(1),build/$(1))
-eco_env = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1)
+eco_env = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_BUILD)/$(1) FLOW_ROUTED_STAGE=route
 
 .PHONY: eco-tree eco-bench eco-checks eco-signoff
 .PHONY: $(foreach level,$(eco_levels),eco-synth-$(level) eco-layout-$(level) eco-equiv-$(level) eco-register-proof-$(level)) eco-layout-dce
@@ -221,7 +221,14 @@ eco-checks: $(ECO_BUILD)/tree.done
 	$(eco_make) CHECKS=$(ECO_BUILD)/checks $(foreach level,$(FLOW_LEVELS),CHECKS_NETLIST_$(level)=$(call eco_folder,$(level))/final.v \
 	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) checks-eco-run
 
-.PHONY: checks-eco-run
+# The crosstalk bound and estimate of the revision, reported alone: the ECO
+# stage repairs its new cells on plain timing, so the revision is not held to
+# them (eco-checks leaves them out).
+eco-check-crosstalk: $(ECO_BUILD)/tree.done
+	$(eco_make) CHECKS=$(ECO_BUILD)/checks $(foreach level,$(FLOW_LEVELS),CHECKS_NETLIST_$(level)=$(call eco_folder,$(level))/final.v \
+	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) check-crosstalk
+
+.PHONY: checks-eco-run eco-check-crosstalk
 checks-eco-run:
 	@status=0; for check in check-flat-timing check-clock-tree check-scan-shift check-four-state check-slvt; do \
 	  $(checks_make) $$check || status=1; done; exit $$status

@@ -23,13 +23,15 @@ define flow_stamp
 endef
 
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
-  FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).func.sdc SDC_SCAN_ENABLE_FREE=1
+  FLOW_NETLIST=build/$(1)/synth.v FLOW_SDC=constraints/$(1).func.sdc SDC_SCAN_ENABLE_FREE=1 \
+  FLOW_CROSSTALK_TIMER=$(CROSSTALK_TIMER_SETUP) FLOW_CROSSTALK_TIMER_OFF=$(CROSSTALK_TIMER_OFF) FLOW_ROUTED_STAGE=xtalk
 
 # Scripts that each stage sources
 flow_scripts_floorplan = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/grid.tcl flow/lib/macros.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 flow_scripts_place = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
 flow_scripts_cts = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/clock.tcl flow/lib/macros.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 flow_scripts_route = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/$(1)/setup.tcl
+flow_scripts_xtalk = flow/lib/common.tcl $(ROUTER_SETTINGS) $(CROSSTALK_TIMER_SETUP) $(CROSSTALK_TIMER_OFF) flow/$(1)/setup.tcl
 flow_scripts_final = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/lib/grid.tcl flow/$(1)/setup.tcl
 flow_scripts_views = flow/lib/common.tcl $(ROUTER_SETTINGS) flow/$(1)/setup.tcl
 
@@ -77,8 +79,15 @@ build/$(1)/route.stamp: build/$(1)/cts.odb flow-force
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call flow_run,$(1),route)
 
-build/$(1)/final.stamp: build/$(1)/route.odb flow-force
-	$$(call flow_stamp,build/$(1)/route.odb constraints/$(1).func.sdc $(call flow_scripts_final,$(1)) flow/steps/final.tcl flow/steps/gds.py)
+# Setup and hold repaired again with crosstalk (flow/steps/xtalk.tcl)
+build/$(1)/xtalk.stamp: build/$(1)/route.odb flow-force
+	$$(call flow_stamp,build/$(1)/route.odb constraints/$(1).func.sdc $(call flow_scripts_xtalk,$(1)) flow/steps/xtalk.tcl)
+
+build/$(1)/xtalk.odb: build/$(1)/xtalk.stamp
+	$$(call flow_run,$(1),xtalk)
+
+build/$(1)/final.stamp: build/$(1)/xtalk.odb flow-force
+	$$(call flow_stamp,build/$(1)/xtalk.odb constraints/$(1).func.sdc $(call flow_scripts_final,$(1)) flow/steps/final.tcl flow/steps/gds.py)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
 	$$(call flow_run,$(1),final)

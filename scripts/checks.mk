@@ -9,7 +9,7 @@ checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .SECONDEXPANSION:
 
 checks:
-	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk; do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # LEVELS
@@ -178,10 +178,11 @@ check-clock-slew:
 	  --prior $$status --report $(CHECKS)/clock-slew.rpt || status=1; exit $$status
 
 # CROSSTALK BOUND AND ESTIMATE
-# Sign-off times without crosstalk, and the top's layout does without the
-# router's buffering against it (its flow setup), so its long buses have no
-# other check. Two measures, both reported as they stand and neither in
-# 'checks'.
+# Sign-off times without crosstalk. The layout repairs setup and hold of each
+# routed level under the same timer as the estimate below, each level in its
+# own view (flow/steps/xtalk.tcl), and the top does without the router's
+# buffering of long wires (its flow setup); these two measures judge the
+# result across all levels. Both are in 'checks'.
 #
 # The bound: flat timing in func with the coupling capacitance of
 # every signal net of the top counted twice at SS (every neighbour switching

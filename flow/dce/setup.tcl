@@ -55,6 +55,12 @@ set hold_pad_met 0
 # at placement and 5,910 at global route) took 50 ps of setup at global route.
 # Slew, capacitance and fanout repair stay as they are.
 set noise_repair 0
+# Under coupling, the flat timing of all levels asks about 25 ps more hold at
+# the ring input registers than the top's own view (the registers' hold time
+# grows from about 14 to 33 ps at FF, run 12's record). The crosstalk repair
+# therefore gives ring_clk 40 ps of hold uncertainty, the SDC's 8 and 32 more;
+# delay at these inputs costs nothing at the ring clock's 10 ns period.
+set xtalk_hold_uncertainty {ring_clk 40}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_balance_buffer BUFx2_ASAP7_75t_SL

@@ -73,6 +73,13 @@ set_thread_count $::env(FLOW_THREADS)
 # (no limit of the specification or of sign-off bounds crosstalk).
 set hold_pad_met 1
 set noise_repair 1
+# Crosstalk repair (flow/steps/xtalk.tcl): margins in ps on timing with
+# coupling by timing windows, the most rounds of repair and routing, and hold
+# uncertainties by clock for the repair alone (none: the SDC's).
+set xtalk_setup_margin 10
+set xtalk_hold_margin 10
+set xtalk_rounds 3
+set xtalk_hold_uncertainty {}
 source [file join $flow_root $::env(FLOW_LEVEL) setup.tcl]
 
 # ROUTER SETTINGS
@@ -81,6 +88,11 @@ source [file join $flow_root $::env(FLOW_LEVEL) setup.tcl]
 # gives. It reads the policy above and sets hold_repair_options for
 # repair_timing -hold; run_router_settings runs it after each design load.
 set hold_repair_options {}
+# The settings file also gives the options that the router needs beyond
+# OpenROAD's for extraction that timing reads at once (extract_timing_options)
+# and for a repair that sizes and adds cells only (repair_in_place_options).
+set extract_timing_options {}
+set repair_in_place_options {}
 proc run_router_settings {} {
   if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
     uplevel #0 [list source $::env(FLOW_ROUTER_SETTINGS)]
@@ -189,6 +201,45 @@ proc repair_hold {margin} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_dont_use $delay_cells
+}
+
+# EXTRACTION
+# Parasitics of the routed wires, for the timing of the session
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules] {*}$::extract_timing_options
+}
+
+# INCREMENTAL LAYOUT
+# Legalize the named cells while every other placed cell is held in place.
+proc legalize_only {names} {
+  set chosen [dict create]
+  foreach name $names {
+    dict set chosen $name 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $chosen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Detailed route, with up to three calls: a further call goes on from the wires
+# of the last one, which has cleared the few spacing faults left at regfile pins
+# where the first call stalled. Nets that keep their wires stay as they are.
+proc route_detailed {drc_report label} {
+  for {set call 0} {$call < 3} {incr call} {
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    if {[violation_count $drc_report] == 0} {
+      break
+    }
+  }
+  puts "$label: [violation_count $drc_report] violations after [expr {$call + 1}] calls"
 }
 
 # REPORTS

@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 # FLOW_ECO_PORTS names get a report of their own paths.
 proc report_eco_timing {stage} {
   global platform_dir reports
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+  extract_for_timing
   report_stage $stage
   if {[info exists ::env(FLOW_ECO_PORTS)] && $::env(FLOW_ECO_PORTS) ne ""} {
     set ports [get_ports $::env(FLOW_ECO_PORTS)]
@@ -62,21 +62,8 @@ foreach name $::eco_touched_nets {
   }
 }
 
-# Legalize only the new cells: every other cell is locked in place meanwhile
-proc legalize_new_cells {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalize_new_cells
+# Legalize only the new cells: every other cell is held in place meanwhile
+legalize_only $::eco_new_cells
 check_placement
 
 # Timing repair of the ECO's cells, where FLOW_ECO_REPAIR is 1, with a setup
@@ -146,7 +133,7 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
     }
   }
   set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
-  legalize_new_cells
+  legalize_only $::eco_new_cells
   check_placement
   global_route -start_incremental
 }
@@ -164,15 +151,8 @@ foreach name $::eco_touched_nets {
 puts "eco: [llength $::eco_new_cells] new cells, [llength $::eco_spare_cells] spare cells, [llength $::eco_removed_cells] removed, [llength $::eco_touched_nets] touched nets, $destroyed wires destroyed"
 global_route -end_incremental
 
-# Detailed route, repeated from the last wires as in the route step
-set drc_report [file join $reports eco_route_drc.rpt]
-for {set call 0} {$call < 3} {incr call} {
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  if {[violation_count $drc_report] == 0} {
-    break
-  }
-}
-puts "eco: [violation_count $drc_report] violations after [expr {$call + 1}] calls"
+# Detailed route of the touched nets
+route_detailed [file join $reports eco_route_drc.rpt] eco
 check_placement
 report_eco_timing eco_route
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join $flow_root lib grid.tcl]
-load_stage route
+# The routed stage: xtalk in the base flow, route after an ECO stage
+load_stage $::env(FLOW_ROUTED_STAGE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -22,5 +23,5 @@ write_verilog [file join $build final.v]
 write_verilog -include_pwr_gnd -remove_cells {FILLER* DECAP* TAPCELL*} [file join $build final_pg.v]
 
 # Extracted timing
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+extract_for_timing
 report_stage final

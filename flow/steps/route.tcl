@@ -23,15 +23,6 @@ estimate_parasitics -global_routing
 report_stage global_route_repaired
 
 # Detailed route
-# A further call goes on from the wires of the last one, which has cleared the
-# few spacing faults left at regfile pins where the first call stalled.
-set drc_report [file join $reports route_drc.rpt]
-for {set call 0} {$call < 3} {incr call} {
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  if {[violation_count $drc_report] == 0} {
-    break
-  }
-}
-puts "route: [violation_count $drc_report] violations after [expr {$call + 1}] calls"
+route_detailed [file join $reports route_drc.rpt] route
 check_placement
 save_stage route 1

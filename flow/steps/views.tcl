@@ -10,7 +10,7 @@ if {$stage ni {floorplan place}} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+  extract_for_timing
 } else {
   estimate_parasitics -placement
 }
