@@ -99,10 +99,33 @@ Figures of run 8 at SS, the extracted top, unless named otherwise.
   expects its pin to be clocked so that its registers meet the top's, which
   the top's tree did with X's pin held back by the difference of the two
   inner trees.
-* Over all three levels the insertion runs from 336 to 411 ps at SS (skew
-  74.8 ps, flat timing), within the specification's 595 ps.
+* Over all three levels the insertion runs from 337 to 406 ps at SS (skew
+  68.8 ps, flat timing, run 12), within the specification's 595 ps.
 * ring_clk enters on the west edge and clocks only the top's ring node; its
   mean arrival is 106 ps at SS.
+
+Crosstalk
+---------
+
+Sign-off times without crosstalk, and the hand-off's timing views and SPEF
+files hold none: they are plain extractions. The layout of each level
+repairs setup and hold again under the router's timer with coupling by
+timing windows, and the project's own checks time all levels flat under the
+same timer and under a bound (the README, ``make check-crosstalk``). In run
+12, under the estimate, the base revision met setup by 12.9 ps at SS and
+hold by 21.6 ps at SS and 0.5 ps at FF. The ECO revision was not repaired
+under coupling; its estimate misses setup on ECO 1's accept paths (the
+README's status). For the chip:
+
+* The estimate reads the block alone. The abstract blocks every layer that
+  the block uses for signals over its whole area, so the chip's wires can
+  couple only at the pins and from above; the estimate sees neither, and the
+  chip's own crosstalk analysis should take the pins' neighbours in.
+* The ring inputs have the least margin of the block's ports under coupling
+  at the top: the layout held them to 40 ps of hold uncertainty in its repair,
+  as the flat estimate asks about 25 ps more hold at their registers than the
+  top's own view. The chip's ring wiring should leave their minimum input
+  delay at 0 or more, as the constraints state.
 
 Resets
 ------

@@ -5,6 +5,8 @@ Each row is one run of the layout flow or of sign-off that decided something.
 Setup slack is at SS and hold slack at FF, both on extracted parasitics unless
 the stage says otherwise. Area is the cell area without macros, and DRC is the
 router's violation count (sign-off's deck where the stage says sign-off).
+The rows of the stage xtalk give the stage's end under coupling by timing
+windows, in the level's own view ("own"), with hold over SS and FF.
 Each run has its record beside this file.
 
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
@@ -44,4 +46,12 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 11    dce_lane_eco  sign-off  +10.1        0         +8.7              0     3,614
 11    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
 11    dce_eco       sign-off  +129.7       0         +4.9              0     1,270
+12    dce_lane      xtalk     -6.7 (own)   -11.1     +10.1   0         0                   `crosstalk repair, release 1.1 <r12-crosstalk-repair.rst>`_
+12    dce           xtalk     +3.4 (own)   0         +10.1   0         0
+12    dce_lane      sign-off  +34.8        0         +11.3             0     3,551
+12    dce_x         sign-off  +33.0        0         +5.1              0     1,672
+12    dce           sign-off  +139.0       0         +13.0             0     1,280
+12    dce_lane_eco  sign-off  +18.6        0         +11.3             0     3,620
+12    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
+12    dce_eco       sign-off  +139.0       0         +13.0             0     1,280
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
