@@ -203,6 +203,22 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# CONSTRAINTS WITH THE CLOCK TREE
+# Once the tree stands, the SDC (FILE, or the level's) is read again, so that
+# port budgets count from the mean clock arrival (it reads ::clock_tree_built),
+# and every clock is propagated.
+proc read_sdc_with_tree {{file ""}} {
+  set ::clock_tree_built 1
+  read_sdc [expr {$file eq "" ? $::env(FLOW_SDC) : $file}]
+  set_propagated_clock [all_clocks]
+}
+
+# The level's routing layers and global-route adjustment, for the steps that route
+proc set_flow_routing_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
+}
+
 # EXTRACTION
 # Parasitics of the routed wires, for the timing of the session
 proc extract_for_timing {} {

@@ -8,9 +8,7 @@ source [file join $flow_root $::env(FLOW_LEVEL) clock.tcl]
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival once the tree stands.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_sdc_with_tree
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

@@ -10,14 +10,9 @@ read_physical
 read_timing
 read_db $::env(FLOW_ECO_BASE)
 read_constraints
-if {[info procs run_router_settings] ne ""} {
-  run_router_settings
-}
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+run_router_settings
+read_sdc_with_tree
+set_flow_routing_layers
 
 set build $::env(FLOW_BUILD)
 set reports [file join $build reports]

@@ -2,9 +2,7 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join $flow_root lib grid.tcl]
 # The routed stage: xtalk in the base flow, route after an ECO stage
 load_stage $::env(FLOW_ROUTED_STAGE)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_sdc_with_tree
 
 # Fill
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

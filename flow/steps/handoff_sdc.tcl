@@ -11,7 +11,5 @@ if {[info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
 read_physical
 read_timing {ss}
 read_db [file join $::env(FLOW_BUILD) final.odb]
-set ::clock_tree_built 1
-read_sdc [file join constraints $::env(FLOW_LEVEL).$::env(FLOW_HANDOFF_MODE).sdc]
-set_propagated_clock [all_clocks]
+read_sdc_with_tree [file join constraints $::env(FLOW_LEVEL).$::env(FLOW_HANDOFF_MODE).sdc]
 write_sdc -no_timestamp $::env(FLOW_HANDOFF_SDC)

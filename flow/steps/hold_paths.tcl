@@ -18,13 +18,10 @@ load_stage [expr {$stage eq "global_route" ? "cts" : $stage}]
 if {$stage eq "place"} {
   source [file join $flow_root $::env(FLOW_LEVEL) clock.tcl]
 }
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_sdc_with_tree
 if {$stage eq "global_route"} {
   # The route step up to its hold repair
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  set_flow_routing_layers
   global_route
   estimate_parasitics -global_routing
   global_route -start_incremental

@@ -1,12 +1,9 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 load_stage cts
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_sdc_with_tree
+set_flow_routing_layers
 
 # Global route
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set reports [file join $::env(FLOW_BUILD) reports]
 global_route -congestion_report_file [file join $reports congestion.rpt] -guide_file [file join $::env(FLOW_BUILD) route.guide]
 estimate_parasitics -global_routing

@@ -5,9 +5,7 @@ load_stage $stage [list $corner]
 
 # Timing of the stage
 if {$stage ni {floorplan place}} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
+  read_sdc_with_tree
 }
 if {$stage eq "final"} {
   extract_for_timing

@@ -8,11 +8,8 @@
 # alone, and only the nets whose cells or connections changed are routed again.
 source [file join [file dirname [info script]] .. lib common.tcl]
 load_stage route
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+read_sdc_with_tree
+set_flow_routing_layers
 
 set reports [file join $::env(FLOW_BUILD) reports]
 
@@ -142,8 +139,7 @@ puts "xtalk: ends at setup [format %.1f [worst_slack -max]] ps, hold [format %.1
 crosstalk_timer 0
 run_router_settings
 if {[llength $xtalk_hold_uncertainty] > 0} {
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
+  read_sdc_with_tree
 }
 extract_for_timing
 report_stage xtalk
