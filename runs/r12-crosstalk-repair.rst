@@ -217,3 +217,17 @@ files.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME and build folder) passed
 at abed4a8 in 583 s.
+
+After the run
+-------------
+
+A reading of the change found the reading of the constraints once the clock
+tree stands (three lines) in eight step scripts, and the setting of the
+routing layers in three; commit 1dd5a5b makes each one procedure of
+``flow/lib/common.tcl``. In a work clone holding this run's builds, ``make
+layout``, the ECO stages and ``make handoff`` were run again after it: every
+final DEF and netlist of both revisions, the partitions' views and the
+hand-off SDC and Liberty files are byte-identical to this run's, the GDS
+files equal by a layout comparison (they differ only in their dates), and
+the SPEF files but for their date line. The release and the README's figures
+stay those of abed4a8. CI passed again at 1dd5a5b in 543 s.
