@@ -65,7 +65,8 @@ set_clock_latency 0 [all_clocks]
 
 # BUILD
 synthesize -effort high -stages $reports/stages
-write_netlist $out/synth.v
+# Kept modules (the lane's accept gate) are written flat, their cells named by their path
+write_netlist -flat -paths $out/synth.v
 write_hints $reports/hints
 write_register_record $reports/registers.tsv
 
