@@ -20,6 +20,7 @@
     "rtl/dce_lane_status.sv",
     "rtl/dce_lane_residual.sv",
     "rtl/dce_lane_phase1.sv",
+    "rtl/dce_lane_accept_gate.sv",
     "rtl/dce_lane_phase2.sv",
     "rtl/dce_lane_spill.sv",
     "rtl/dce_lane_ontime.sv",

@@ -90,6 +90,7 @@ share_row         in    6
 share_parity      in    1
 share_beam_row    in    6
 share_dose        in    112    share of local position j at [7j+6:7j]
+share_refuse      in    1      the row refuses every share (CTRL.REFUSE_SPILL)
 ontime_valid      out   1      an exposure row's on-times
 ontime_data       out   144    on-time of local position j at [9j+8:9j], 0 to 511
 spill_west_out    out   10N    slot j: shares for position 16L - j
@@ -128,9 +129,10 @@ beat taken to its bank write                          2
 last beat of a tile taken to its window's start       2
 window start to the first share_valid at X's port     5
 share_valid at X's port to share_valid at a lane      1 (the top's share stage)
+CTRL.REFUSE_SPILL to share_refuse at a lane           1 (the top's share stage)
 share_valid at a lane port to ontime_valid            11
 ontime_valid to blank_valid                           1
-cfg_enable at X's port to a window, a tile waiting   2
+cfg_enable at X's port to a window, a tile waiting    2
 ===================================================== =========
 
 ``blank_valid`` is lane 0's ``ontime_valid`` registered. Lanes run in lockstep.
@@ -180,7 +182,7 @@ to read-only or unused addresses change nothing and carry the error flag.
 addr   name           acc  content
 ====== ============== ==== ===========================================================
 0x00   ID             R    0xDC
-0x01   CTRL           RW   [0] ENABLE
+0x01   CTRL           RW   [0] ENABLE, [1] REFUSE_SPILL (every pixel refuses every share)
 0x02   STAGGER        RW   [2:0] S - 1; written only while idle
 0x03   STATE          R    [0] IDLE, [1] WINDOW_ACTIVE
 0x04   ERROR          RW1C [0] TAG, [1] REFUSED, [2] CLAMP
@@ -220,25 +222,28 @@ release completes with the error flag.
 =================================================== =====================================================
 case                                                outcome
 =================================================== =====================================================
-ring access and a window's status reads              status accesses are refused unless idle; other
+ring access and a window's status reads             status accesses are refused unless idle; other
                                                     registers never touch the status RAM
-STAGGER or STATUS_CMD written while not idle         refused: error flag, ERROR.REFUSED, no change
-ENABLE cleared mid-window                            the window finishes; no new window starts; the input
+STAGGER or STATUS_CMD written while not idle        refused: error flag, ERROR.REFUSED, no change
+ENABLE cleared mid-window                           the window finishes; no new window starts; the input
                                                     takes no beat
-ENABLE set while a tile waits                        the window starts 2 cycles after cfg_enable reaches
+REFUSE_SPILL set or cleared in mid-traffic          rows that pass the top's share stages from the cycle
+                                                    after the write take the new value, in all four lanes
+                                                    alike; no row is split, and the dose balance holds
+ENABLE set while a tile waits                       the window starts 2 cycles after cfg_enable reaches
                                                     X's port
-read and write of one bank address in one cycle      never happens; a model that sees it stops the run
-read and write of one residual address in one cycle  never happens; as above
-unexpected beat that is a tile start                 the open tile is abandoned and the beat starts a tile
-unexpected beat that is not a tile start             discarded, counted, ERROR.TAG; discard until a start
-core reset at any cycle of a ring access             the access completes once, with the error flag if the
+read and write of one bank address in one cycle     never happens; a model that sees it stops the run
+read and write of one residual address in one cycle never happens; as above
+unexpected beat that is a tile start                the open tile is abandoned and the beat starts a tile
+unexpected beat that is not a tile start            discarded, counted, ERROR.TAG; discard until a start
+core reset at any cycle of a ring access            the access completes once, with the error flag if the
                                                     reset met it; registers are cleared
-ring reset at any cycle of a ring access             the access is done at most once; its response is lost
-both resets together                                 every register cleared; the handshake idle once both
+ring reset at any cycle of a ring access            the access is done at most once; its response is lost
+both resets together                                every register cleared; the handshake idle once both
                                                     clocks run
-first cycle after the core reset ends                the core registers take ring accesses; raster_ready
+first cycle after the core reset ends               the core registers take ring accesses; raster_ready
                                                     rises from the following cycle if ENABLE is set
-first cycle after the ring reset ends                the ring node takes frames
-SNAPSHOT in the cycle a counter increments           the shadow holds the value before the increment
-ERROR bit set and cleared in one cycle               set wins
+first cycle after the ring reset ends               the ring node takes frames
+SNAPSHOT in the cycle a counter increments          the shadow holds the value before the increment
+ERROR bit set and cleared in one cycle              set wins
 =================================================== =====================================================

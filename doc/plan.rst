@@ -209,9 +209,11 @@ one side. What truncation leaves stays with the sender. A share addressed to
 a position below 0 or above 63 leaves the engine and is counted as edge loss.
 
 Phase 2. S_in is the sum of the shares that the pixel accepts. In the base
-design every share is accepted. ECO 1 makes a pixel under a weak beamlet with
-w below 128 refuse every share, and the refused shares are dropped. The
-command is
+design a pixel accepts every share, unless its row refuses them: a row that
+passes the top's share stages while CTRL.REFUSE_SPILL is set (Control) has
+every pixel refuse every share, its own lane's and the bus slot's alike.
+ECO 1 makes a pixel under a weak beamlet with w below 128 refuse every share
+as well. Refused shares are dropped. The command is
 
     C1 = D0 + S_in - V_sent         for a good beamlet
     C1 = D0 + S_in - min(V_sent, 0) otherwise
@@ -256,13 +258,30 @@ c-1   share and control registered at the lane port; status read address
 c0    status word registered; residual read address {tile parity, u}
 c1    residual out of the SRAM; D0, and the clamp of D0 begun
 c2    phase 1 delivery and L0
-c3    V and the shares, registered at the sender's edge (spill_*_out)
-c4    shares from both sides accepted and summed (S_in), registered
+c3    V and the shares, registered at the sender's edge (spill_*_out);
+      each position's acceptance, registered beside its state and w
+c4    the own lane's shares summed (S_own); S_own and the bus slot
+      through the accept gate (S_in); C1 limited and the balance,
+      registered
 c5    phase 2 delivery, L1 and sat8, residual write presented
 ===== ===============================================================
 
-Stage contents may move within the loop. The count may not. The stage that
-holds the accept gate keeps 100 ps of setup slack for ECO 1. After c5 the
+Stage contents may move within the loop. The count may not.
+
+The accept gate. In each position the own lane's shares are summed first
+(S_own, 10 bits signed, at most 384 in magnitude), and S_own and the
+position's bus slot reach the rest of the phase 2 arithmetic only through
+the accept gate: one AND cell for each bit of S_own and one for each bit of
+the slot, in a module (``dce_lane_accept_gate``) that synthesis keeps whole.
+Positions 0, 1, 14 and 15 take a slot and have two gates; the others have
+one, 200 gate cells a lane. The gate's enable is the position's accept
+register (``u_phase1.accept_q``), loaded at c3 with the row's acceptance,
+the inverse of ``share_refuse`` three stages after the lane port. The
+sixteen positions each have their own copy, so that the enable stays local
+and ECO 1's decode of the registered state and w[7], which stand in the same
+position at c3, adds no register. The c3 to c4 stage keeps 100 ps of setup
+slack at SS on every path through a gate's enable, for ECO 1's decode, and
+meets under the crosstalk estimate too. After c5 the
 on-time takes the gain in later stages and is registered at ``ontime_data``.
 The lane's latency from ``share_valid`` to ``ontime_valid`` is fixed, and is
 stated in the interface specification.
@@ -305,6 +324,17 @@ to X. It is then seen as busy before IDLE can assert.
 
 * Clearing ENABLE lets the current window finish and starts no new one. With
   ENABLE at 0 the raster input takes no beat.
+* CTRL.REFUSE_SPILL turns spill acceptance off, for calibration exposures,
+  in which each beamlet's dose is to be seen without its neighbours' spill.
+  It may be written at any time. A row takes the value that the register
+  holds in the cycle in which the row passes the top's share stages, which
+  is the same cycle for all four lanes, so a row is refused whole, on both
+  sides of every lane boundary. Senders still spill as before; every share
+  that a refusing row receives is dropped and counted in the receiving
+  lane's dropped-dose counter, so the dose balance holds with the bit set,
+  cleared or changed mid-tile. The passes of one pixel may then differ. The
+  core reset clears it, so shares are accepted after every core reset; the
+  ring reset leaves it.
 * STAGGER and the status RAM are accessed only while IDLE is asserted. An
   access at any other time is refused: nothing is written, the ring response
   carries the error flag, and ERROR.REFUSED is set.
@@ -314,12 +344,12 @@ to X. It is then seen as busy before IDLE can assert.
 Clocks
 ------
 
-======== ======= =============================================================
-clock    port    period
-======== ======= =============================================================
+======== ======== ============================================================
+clock    port     period
+======== ======== ============================================================
 core_clk core_clk 943 ps in func, 10 ns in shift
 ring_clk ring_clk 10 ns in both modes, asynchronous to core_clk
-======== ======= =============================================================
+======== ======== ============================================================
 
 Uncertainty is 28 ps for setup and 8 ps for hold in both modes. The top gates
 the clock of each partition with its own clock gate, which is open while the
@@ -443,6 +473,16 @@ The RTL is frozen from this revision on, with the outlines below. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
 
+Revision 2 of the lane (release 2.0) is such a change. Its reason is the run
+record of run 9 (ECO revision) and sign-off's pending row
+dce_lane_eco:goals:cells_added: the base lane of revision 1 held no accept
+gate. Its own shares entered an early adder merged with D0 and V_sent and the
+bus slot three late adders, so the only cut for the gate was the 478 share
+bits themselves, and ECO 1 added 743 cells against 300. Revision 2 puts the
+accept gate into the base netlist, with a function of its own
+(CTRL.REFUSE_SPILL, Control), and leaves the lane's outline, the loop's five
+edges and every other function as they were. X is not changed.
+
 ========= ===================== =====================================
 level     die (um)              core (um), derived from
 ========= ===================== =====================================
@@ -525,9 +565,16 @@ depend on it.
 ECO provisions
 --------------
 
-* ECO 1 (lane). The accept gate sits in the phase 2 stage, next to the
-  registered state and w[7], with spare gates beside the residual clamp and
-  spill logic.
+* ECO 1 (lane). The accept gate sits in the c3 to c4 stage of each
+  position (``g_position[j].u_phase2.u_own_gate``, and ``u_slot_gate`` in
+  positions 0, 1, 14 and 15), with the registered state and w[7]
+  (``u_phase1.state_out``, ``u_phase1.fraction_out[7]``) in the same
+  position and stage, and spare gates beside the residual clamp and spill
+  logic. Its enable is the position's accept register. ECO 1 changes the
+  accept decode and nothing else: it builds accept_q && (state != weak ||
+  w[7]) from spare gates, a few cells a position, and moves the gates'
+  enables onto it. It needs no flop, and the 100 ps held in the stage covers
+  the decode.
 * ECO 2 (X). The remainder select is a per-position constant in the splitter.
   New flops join existing clock leaves and scan chains. ECO 2 needs no
   flops: the share of position k, floor(d / 4) + (p == k mod 4 ? d mod 4 :

@@ -110,6 +110,7 @@ module dce
 
   // REGISTERS
   logic         cfg_enable;
+  logic         cfg_refuse_spill;
   logic [2:0]   cfg_stagger;
   logic         x_busy;
   logic         x_discard;
@@ -141,6 +142,7 @@ module dce
     .access_rdata      (access_rdata),
     .access_error      (access_error),
     .cfg_enable        (cfg_enable),
+    .cfg_refuse_spill  (cfg_refuse_spill),
     .cfg_stagger       (cfg_stagger),
     .x_busy            (x_busy),
     .x_share_valid     (x_share_valid),
@@ -211,6 +213,7 @@ module dce
   logic         lane_share_parity [4];
   logic [5:0]   lane_share_beam_row [4];
   logic [111:0] lane_share_dose [4];
+  logic         lane_share_refuse [4];
   logic         lane_status_req [4];
   logic         lane_status_write [4];
   logic         lane_status_fill [4];
@@ -231,6 +234,7 @@ module dce
     .x_share_parity    (x_share_parity),
     .x_share_beam_row  (x_share_beam_row),
     .x_share_dose      (x_share_dose[112*0 +: 112]),
+    .refuse_spill      (cfg_refuse_spill),
     .status_req        (status_req[0]),
     .status_write      (status_write),
     .status_fill       (status_fill),
@@ -244,6 +248,7 @@ module dce
     .share_parity      (lane_share_parity[0]),
     .share_beam_row    (lane_share_beam_row[0]),
     .share_dose        (lane_share_dose[0]),
+    .share_refuse      (lane_share_refuse[0]),
     .cfg_status_req    (lane_status_req[0]),
     .cfg_status_write  (lane_status_write[0]),
     .cfg_status_fill   (lane_status_fill[0]),
@@ -268,6 +273,7 @@ module dce
     .x_share_parity    (x_share_parity),
     .x_share_beam_row  (x_share_beam_row),
     .x_share_dose      (x_share_dose[112*1 +: 112]),
+    .refuse_spill      (cfg_refuse_spill),
     .status_req        (status_req[1]),
     .status_write      (status_write),
     .status_fill       (status_fill),
@@ -281,6 +287,7 @@ module dce
     .share_parity      (lane_share_parity[1]),
     .share_beam_row    (lane_share_beam_row[1]),
     .share_dose        (lane_share_dose[1]),
+    .share_refuse      (lane_share_refuse[1]),
     .cfg_status_req    (lane_status_req[1]),
     .cfg_status_write  (lane_status_write[1]),
     .cfg_status_fill   (lane_status_fill[1]),
@@ -305,6 +312,7 @@ module dce
     .x_share_parity    (x_share_parity),
     .x_share_beam_row  (x_share_beam_row),
     .x_share_dose      (x_share_dose[112*2 +: 112]),
+    .refuse_spill      (cfg_refuse_spill),
     .status_req        (status_req[2]),
     .status_write      (status_write),
     .status_fill       (status_fill),
@@ -318,6 +326,7 @@ module dce
     .share_parity      (lane_share_parity[2]),
     .share_beam_row    (lane_share_beam_row[2]),
     .share_dose        (lane_share_dose[2]),
+    .share_refuse      (lane_share_refuse[2]),
     .cfg_status_req    (lane_status_req[2]),
     .cfg_status_write  (lane_status_write[2]),
     .cfg_status_fill   (lane_status_fill[2]),
@@ -342,6 +351,7 @@ module dce
     .x_share_parity    (x_share_parity),
     .x_share_beam_row  (x_share_beam_row),
     .x_share_dose      (x_share_dose[112*3 +: 112]),
+    .refuse_spill      (cfg_refuse_spill),
     .status_req        (status_req[3]),
     .status_write      (status_write),
     .status_fill       (status_fill),
@@ -355,6 +365,7 @@ module dce
     .share_parity      (lane_share_parity[3]),
     .share_beam_row    (lane_share_beam_row[3]),
     .share_dose        (lane_share_dose[3]),
+    .share_refuse      (lane_share_refuse[3]),
     .cfg_status_req    (lane_status_req[3]),
     .cfg_status_write  (lane_status_write[3]),
     .cfg_status_fill   (lane_status_fill[3]),
@@ -385,6 +396,7 @@ module dce
     .share_parity     (lane_share_parity[0]),
     .share_beam_row   (lane_share_beam_row[0]),
     .share_dose       (lane_share_dose[0]),
+    .share_refuse     (lane_share_refuse[0]),
     .ontime_valid     (ontime_valid[0]),
     .ontime_data      (ontime_data[144*0 +: 144]),
     .spill_west_out   (spill_west[0]),
@@ -415,6 +427,7 @@ module dce
     .share_parity     (lane_share_parity[1]),
     .share_beam_row   (lane_share_beam_row[1]),
     .share_dose       (lane_share_dose[1]),
+    .share_refuse     (lane_share_refuse[1]),
     .ontime_valid     (ontime_valid[1]),
     .ontime_data      (ontime_data[144*1 +: 144]),
     .spill_west_out   (spill_west[1]),
@@ -445,6 +458,7 @@ module dce
     .share_parity     (lane_share_parity[2]),
     .share_beam_row   (lane_share_beam_row[2]),
     .share_dose       (lane_share_dose[2]),
+    .share_refuse     (lane_share_refuse[2]),
     .ontime_valid     (ontime_valid[2]),
     .ontime_data      (ontime_data[144*2 +: 144]),
     .spill_west_out   (spill_west[2]),
@@ -475,6 +489,7 @@ module dce
     .share_parity     (lane_share_parity[3]),
     .share_beam_row   (lane_share_beam_row[3]),
     .share_dose       (lane_share_dose[3]),
+    .share_refuse     (lane_share_refuse[3]),
     .ontime_valid     (ontime_valid[3]),
     .ontime_data      (ontime_data[144*3 +: 144]),
     .spill_west_out   (spill_west[3]),

@@ -11,6 +11,7 @@ module dce_lane
   input  logic                                   share_parity,
   input  logic [5:0]                             share_beam_row,
   input  logic [LANE_POSITIONS*SHARE_WIDTH-1:0]  share_dose,
+  input  logic                                   share_refuse,
   output logic                                   ontime_valid,
   output logic [LANE_POSITIONS*ONTIME_WIDTH-1:0] ontime_data,
   output logic [SPILL_REACH*SPILL_WIDTH-1:0]     spill_west_out,
@@ -44,6 +45,7 @@ module dce_lane
   logic                                  parity_port;
   logic [5:0]                            beam_row_port;
   logic [LANE_POSITIONS*SHARE_WIDTH-1:0] pass_dose_port;
+  logic                                  refuse_port;
 
   always_ff @(posedge clk) begin
     rst_n <= core_rst_n;
@@ -61,6 +63,7 @@ module dce_lane
     parity_port <= share_parity;
     beam_row_port <= share_beam_row;
     pass_dose_port <= share_dose;
+    refuse_port <= share_refuse;
   end
 
   // ROW PIPELINE
@@ -82,6 +85,9 @@ module dce_lane
   logic                                  parity_c0;
   logic [LANE_POSITIONS*SHARE_WIDTH-1:0] pass_dose_c0;
   logic [LANE_POSITIONS*SHARE_WIDTH-1:0] pass_dose_c1;
+  logic                                  refuse_c0;
+  logic                                  refuse_c1;
+  logic                                  refuse_c2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,6 +117,9 @@ module dce_lane
     parity_c0 <= parity_port;
     pass_dose_c0 <= pass_dose_port;
     pass_dose_c1 <= pass_dose_c0;
+    refuse_c0 <= refuse_port;
+    refuse_c1 <= refuse_c0;
+    refuse_c2 <= refuse_c1;
   end
 
   // STATUS
@@ -163,6 +172,7 @@ module dce_lane
   logic [1:0]                    state_c3 [LANE_POSITIONS];
   logic [7:0]                    fraction_c3 [LANE_POSITIONS];
   logic [5:0]                    trim_c3 [LANE_POSITIONS];
+  logic                          accept_c3 [LANE_POSITIONS];
   logic signed [SPILL_WIDTH-1:0] inbound_c3 [LANE_POSITIONS][2*SPILL_REACH];
   logic signed [SPILL_WIDTH-1:0] crossing [LANE_POSITIONS];
   logic [7:0]                    delivered_c5 [LANE_POSITIONS];
@@ -181,22 +191,28 @@ module dce_lane
       .trim         (trim_c1[j]),
       .limit        (limit_c1[j]),
       .last         (last_c2),
+      .refuse       (refuse_c2),
       .shares_next  (shares_next[j]),
       .shares       (shares_c3[j]),
       .sent         (sent_c3[j]),
       .dose         (dose0_c3[j]),
       .state_out    (state_c3[j]),
       .fraction_out (fraction_c3[j]),
-      .trim_out     (trim_c3[j])
+      .trim_out     (trim_c3[j]),
+      .accept       (accept_c3[j])
     );
 
-    dce_lane_phase2 u_phase2 (
+    // Positions within reach of an edge take a bus slot
+    dce_lane_phase2 #(
+      .SLOT (j < SPILL_REACH || j > LANE_POSITIONS - 1 - SPILL_REACH)
+    ) u_phase2 (
       .clk       (clk),
       .dose      (dose0_c3[j]),
       .sent      (sent_c3[j]),
       .state     (state_c3[j]),
       .fraction  (fraction_c3[j]),
       .trim      (trim_c3[j]),
+      .accept    (accept_c3[j]),
       .inbound   (inbound_c3[j]),
       .crossing  (crossing[j]),
       .delivered (delivered_c5[j]),

@@ -15,6 +15,7 @@ module dce_lane_phase1
 
   // CYCLE 2
   input  logic                          last,
+  input  logic                          refuse,                    // the row refuses every share
   output logic signed [SPILL_WIDTH-1:0] shares_next [SPILL_REACH], // by distance, before c3
 
   // CYCLE 3
@@ -23,7 +24,8 @@ module dce_lane_phase1
   output logic signed [8:0]             dose,                      // D0
   output logic [1:0]                    state_out,
   output logic [7:0]                    fraction_out,
-  output logic [5:0]                    trim_out
+  output logic [5:0]                    trim_out,
+  output logic                          accept                     // the accept gate's enable
 );
 
   // Shares at distance 1 take V / 2^NEAR_SHIFT, the farther ones V / 2^FAR_SHIFT
@@ -146,5 +148,17 @@ module dce_lane_phase1
     fraction_out <= fraction_c2;
     trim_out <= trim_c2;
   end
+
+  // ACCEPT
+  // Each position registers the row's acceptance beside its state and w, so that the accept gate's
+  // enable is local and ECO 1's decode of state and w[7] adds no register. The copies of the sixteen
+  // positions are equal by design and are kept apart.
+  (* keep *) logic accept_q;
+
+  always_ff @(posedge clk) begin
+    accept_q <= !refuse;
+  end
+
+  assign accept = accept_q;
 
 endmodule

@@ -1,7 +1,9 @@
 // Phase 2 of one position: accepted shares, second delivery and new residual.
 module dce_lane_phase2
   import dce_pkg::*;
-(
+#(
+  parameter bit SLOT = 1'b0                                            // the position takes a bus slot
+) (
   input  logic                          clk,
 
   // CYCLE 3
@@ -10,6 +12,7 @@ module dce_lane_phase2
   input  logic [1:0]                    state,
   input  logic [7:0]                    fraction,
   input  logic [5:0]                    trim,
+  input  logic                          accept,                        // the accept gate's enable
   input  logic signed [SPILL_WIDTH-1:0] inbound [2*SPILL_REACH],       // own lane's shares
   input  logic signed [SPILL_WIDTH-1:0] crossing,                      // neighbour's bus slot
 
@@ -21,6 +24,45 @@ module dce_lane_phase2
   output logic signed [DOSE_WIDTH-1:0]  residual                       // sat8(L1), before any register
 );
 
+  // ACCEPT GATE
+  // The own lane's shares are summed first, and the sum and the bus slot reach the rest of the
+  // arithmetic only through the accept gate, one gate cell a bit. In the base design the enable is
+  // the row's acceptance (CTRL.REFUSE_SPILL clear), registered in this position at c3 beside the
+  // state and w that ECO 1's decode reads. A refused share is dropped: the lane's dropped-dose
+  // counter takes it from the balance of the row without a term of its own.
+  logic signed [SPILL_WIDTH-1:0] own_sum;
+  logic signed [SPILL_WIDTH-1:0] own_accepted;
+  logic signed [SPILL_WIDTH-1:0] crossing_accepted;
+
+  // Each side's shares to one position sum to at most 192 in magnitude, so S_own (at most 384) fits
+  // the slot width
+  always_comb begin
+    own_sum = '0;
+    for (int k = 0; k < 2*SPILL_REACH; k++) begin
+      own_sum = own_sum + inbound[k];
+    end
+  end
+
+  dce_lane_accept_gate u_own_gate (
+    .accept   (accept),
+    .value    (own_sum),
+    .accepted (own_accepted)
+  );
+
+  if (SLOT) begin : g_slot_gate
+    dce_lane_accept_gate u_slot_gate (
+      .accept   (accept),
+      .value    (crossing),
+      .accepted (crossing_accepted)
+    );
+  end else begin : g_no_slot
+    // A position out of reach of the edges takes no bus slot, and its crossing input is 0
+    logic unused_crossing;
+
+    assign unused_crossing = ^crossing;
+    assign crossing_accepted = '0;
+  end
+
   // EARLY TERMS
   // Everything but the bus slot is known early in the cycle, so the slot enters three short adders at
   // the end: C1 itself, C1 against Cmax, and L1 + E1.
@@ -28,7 +70,6 @@ module dce_lane_phase2
   logic signed [9:0]  own_spill;
   logic [7:0]         penalty;
   logic [7:0]         limit;
-  logic signed [10:0] inbound_sum;
   logic signed [10:0] base;
   logic signed [10:0] base_over;
   logic signed [10:0] base_balance;
@@ -44,14 +85,7 @@ module dce_lane_phase2
     .limit (limit)
   );
 
-  always_comb begin
-    inbound_sum = 11'sd0;
-    for (int k = 0; k < 2*SPILL_REACH; k++) begin
-      inbound_sum = inbound_sum + 11'(inbound[k]);
-    end
-  end
-
-  assign base = 11'(dose) - 11'(own_spill) + inbound_sum;
+  assign base = 11'(dose) - 11'(own_spill) + 11'(own_accepted);
   assign base_over = base - $signed({3'b000, limit}) - 11'sd1;
   assign base_balance = base - $signed({3'b000, penalty});
 
@@ -61,9 +95,9 @@ module dce_lane_phase2
   logic signed [10:0] balance_next;
   logic [7:0]         limited_next;
 
-  assign command = base + 11'(crossing);
-  assign over = base_over + 11'(crossing);
-  assign balance_next = base_balance + 11'(crossing);
+  assign command = base + 11'(crossing_accepted);
+  assign over = base_over + 11'(crossing_accepted);
+  assign balance_next = base_balance + 11'(crossing_accepted);
 
   always_comb begin
     if (command < 0) begin

@@ -15,6 +15,7 @@ module dce_regs (
 
   // X PARTITION
   output logic         cfg_enable,
+  output logic         cfg_refuse_spill,        // to the lanes through the share stages
   output logic [2:0]   cfg_stagger,
   input  logic         x_busy,
   input  logic         x_share_valid,
@@ -69,6 +70,7 @@ module dce_regs (
 
   // CONTROL REGISTERS
   logic        enable_q;
+  logic        refuse_spill_q;
   logic [2:0]  stagger_q;
   logic        error_tag_q;
   logic        error_refused_q;
@@ -209,7 +211,7 @@ module dce_regs (
         read_value = ID_VALUE;
       end
       ADDR_CTRL: begin
-        read_value = {7'd0, enable_q};
+        read_value = {6'd0, refuse_spill_q, enable_q};
         write_legal = 1'b1;
       end
       ADDR_STAGGER: begin
@@ -294,12 +296,14 @@ module dce_regs (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
+      refuse_spill_q <= 1'b0;
       stagger_q <= 3'd0;
       status_row_q <= 6'd0;
       status_pos_q <= 6'd0;
     end else if (register_write) begin
       if (select_ctrl_q) begin
         enable_q <= command_wdata_q[0];
+        refuse_spill_q <= command_wdata_q[1];
       end
       if (select_stagger_q) begin
         stagger_q <= command_wdata_q[2:0];
@@ -437,6 +441,7 @@ module dce_regs (
 
   // OUTPUTS
   assign cfg_enable = enable_q;
+  assign cfg_refuse_spill = refuse_spill_q;
   assign cfg_stagger = stagger_q;
 
   // Partition clocks run while anything can move in them

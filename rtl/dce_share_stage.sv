@@ -13,6 +13,7 @@ module dce_share_stage (
   input  logic [111:0] x_share_dose,          // this lane's slice
 
   // FROM THE REGISTERS
+  input  logic         refuse_spill,          // CTRL.REFUSE_SPILL
   input  logic         status_req,
   input  logic         status_write,
   input  logic         status_fill,
@@ -28,6 +29,7 @@ module dce_share_stage (
   output logic         share_parity,
   output logic [5:0]   share_beam_row,
   output logic [111:0] share_dose,
+  output logic         share_refuse,
   output logic         cfg_status_req,
   output logic         cfg_status_write,
   output logic         cfg_status_fill,
@@ -61,6 +63,8 @@ module dce_share_stage (
     share_parity <= x_share_parity;
     share_beam_row <= x_share_beam_row;
     share_dose <= x_share_dose;
+    // Each row takes the setting of the cycle in which it passes here, the same in every lane
+    share_refuse <= refuse_spill;
   end
 
   // STATUS ACCESS
