@@ -35,3 +35,9 @@ set clock_macro_buffer BUFx12_ASAP7_75t_SL
 set signal_layers M2-M6
 set route_adjustment 0.25
 set clock_layers M4-M6
+
+# ECO RESERVE
+# The specification (Lane pipeline) holds 100 ps of setup slack at SS on every
+# path through an accept gate's enable, for ECO 1's decode: in the base these
+# are the paths from each position's accept register.
+set setup_reserves {core_clk {g_position[*].u_phase1.accept_q*} 100}

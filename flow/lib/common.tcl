@@ -213,6 +213,29 @@ proc read_sdc_with_tree {{file ""}} {
   set_propagated_clock [all_clocks]
 }
 
+# SETUP RESERVES
+# A level may hold setup slack in reserve on the paths from chosen registers
+# (::setup_reserves: clock, cell pattern and reserve in ps, repeated). The
+# steps that repair timing call this after reading the constraints: each such
+# path is then timed against the period less the reserve, by a maximum delay
+# that only these steps read. Sign-off's constraints, the views and the
+# hand-off SDC carry none, and the ECO stage, which spends the reserve, does
+# not call it.
+proc apply_setup_reserves {} {
+  if {![info exists ::setup_reserves]} {
+    return
+  }
+  foreach {clock pattern reserve} $::setup_reserves {
+    set cells [get_cells -hierarchical $pattern]
+    if {[llength $cells] == 0} {
+      error "setup reserve: no register matches $pattern"
+    }
+    set period [get_property [get_clocks $clock] period]
+    set_max_delay [expr {$period - $reserve}] -from $cells
+    puts "reserve: $reserve ps of setup on the paths from [llength $cells] registers ($pattern)"
+  }
+}
+
 # The level's routing layers and global-route adjustment, for the steps that route
 proc set_flow_routing_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

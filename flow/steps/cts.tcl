@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival once the tree stands.
 read_sdc_with_tree
+apply_setup_reserves
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

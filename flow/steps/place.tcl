@@ -3,6 +3,7 @@ source [file join $flow_root lib scan.tcl]
 source [file join $flow_root lib macros.tcl]
 source [file join $flow_root lib eco.tcl]
 load_stage floorplan
+apply_setup_reserves
 
 # First placement
 global_placement -timing_driven -routability_driven -density $place_density

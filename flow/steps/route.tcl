@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 load_stage cts
 read_sdc_with_tree
+apply_setup_reserves
 set_flow_routing_layers
 
 # Global route

@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 load_stage route
 read_sdc_with_tree
+apply_setup_reserves
 set_flow_routing_layers
 
 set reports [file join $::env(FLOW_BUILD) reports]
