@@ -39,7 +39,7 @@ set_input_delay {*}$core_outside -max 400 $top_stage
 set_input_delay {*}$core_outside -min 0 $top_stage
 
 # SPILL FROM THE NEIGHBOUR LANES
-# The only unregistered inputs. Their budget is 250 ps from the neighbour's edge register across the channel, plus 100 ps held for the accept gate of ECO 1.
+# The only unregistered inputs. Their budget is 250 ps from the neighbour's edge register across the channel, plus 100 ps of margin (the specification, Partition port budgets).
 set_input_delay {*}$core_outside -max 350 [get_ports {spill_west_in* spill_east_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {spill_west_in* spill_east_in*}]
 

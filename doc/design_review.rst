@@ -213,3 +213,258 @@ Second review
      - model: ``GoodSenderTest.test_command_excludes_own_spill`` (command
        126 where the plan gives 142) and ``test_command_at_every_reach``;
        bench ``test=stagger1``
+
+Review of lane revision 2
+-------------------------
+
+Revision 2 changes the lane's architecture. Each position sums its own lane's
+shares first (S_own), S_own and the bus slot reach the phase 2 arithmetic only
+through an accept gate, and the gate's enable is a per-position accept
+register at c3, loaded from the new port ``share_refuse``, which the top's
+share stages drive from CTRL.REFUSE_SPILL. The review was given the block's
+requirements, the changed specification and interface specification, the
+revision's RTL, ECO 1's changed RTL patch and the layout's setup reserve. It
+worked ordinary operation, the limits, the mode changes and the budgets
+through them. The lane was synthesized from the revision's RTL (22,589 cells,
+3,993 registers, 3,131.9 um2 of cells, as stated for the revision), and that
+netlist was timed at SS with ideal clocks and no wires, with and without the
+reserve. No layout, bench run or sign-off check was run, and the ECO stage's
+netlist edits were not reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The requirements freeze the base netlist, the clock tree and the
+       placement of untouched cells, and allow an ECO at most 300 cells added
+       or moved a master. Revision 2 changes the frozen base after release 1.1
+       so that ECO 1 fits. Counted against the frozen lane of release 1.x,
+       ECO 1 now brings 516 cells (22,589 against 22,073 at synthesis) and 20
+       registers into the lane and 5 registers into the top (CTRL.REFUSE_SPILL
+       and four share stage registers), which fails both the 300-cell limit
+       and "no flops". Counted against revision 2 it passes (R2-15). The RTL
+       freeze section also names only the lane, while the top's RTL changes
+       too.
+     - high
+     - Revision 2 becomes the frozen base only with the written acceptance of
+       the owner of the hand-off requirements, recorded in the specification
+       (RTL freeze), and with the base and ECO revisions of the lane and the
+       top built and signed off again from it (X is unchanged). Until then
+       sign-off's pending row for ECO 1's cells stays, and the README says
+       which base ECO 1 is counted against. The RTL freeze section names the
+       top's changes as well.
+     - open
+   * - R2-2
+     - No test sets CTRL.REFUSE_SPILL. The reference model has an ECO 1
+       option but no refusing row, and every CTRL write of the top testbench
+       is 0x00 or 0x01. A mutant that ties ``u_phase1.accept_q`` to 1, drops
+       CTRL[1] from the write or the read-back, or delays ``share_refuse`` by
+       a stage survives every bench run, and nothing shows that refused shares
+       reach the dropped-dose counter.
+     - high
+     - The model takes a refuse flag per row, with the counters following it.
+       Bench runs: a whole tile refused at S = 1 and S = 8, with dead and
+       stuck-on beamlets at positions 0, 1, 14 to 17, 62 and 63 (on-times,
+       dropped dose and edge loss against the model); the bit written at each
+       offset within a window and between two passes of one row pair, each row
+       compared with the model for the value it took; 0xFF written to CTRL
+       and 0x03 read back; a core reset with the bit set (CTRL reads 0x00 and
+       the next tile accepts); a ring reset with it set (CTRL reads 0x02); a
+       CTRL write in the first cycle after each reset.
+     - open
+   * - R2-3
+     - The specification keeps 100 ps of setup slack at SS on every path
+       through a gate's enable, but only the layout's repair steps hold it, as
+       a maximum delay of 843 ps from the 16 accept registers, and no check
+       measures it on the routed and extracted lane. On the synthesized
+       netlist (ideal clocks, no wires) the worst such path,
+       ``g_position[15].u_phase1.accept_q`` to
+       ``g_position[15].u_phase2.balance_c4[10]``, has 120.0 ps of slack and
+       20.0 ps under the maximum delay, whose required time takes the 28 ps
+       uncertainty as the clock's check does, so the reserve is a full 100 ps.
+       The decode's other inputs, ``u_phase1.state_out`` (104.4 ps at
+       synthesis) and ``u_phase1.fraction_out[7]``, are held to nothing. A
+       layout that ends with 60 ps on these paths passes every check and
+       leaves ECO 1 short.
+     - medium
+     - An own check in ``make checks`` reads the routed base lane at SS with
+       extracted parasitics, and with the crosstalk estimate, reports the
+       worst slack from the accept registers and fails below 100 ps, with a
+       pending row while it misses. It also reports the slack from
+       ``state_out`` and ``fraction_out[7]`` to the c4 registers, and the
+       specification states what these need (the reserve less the decode's
+       delay), held by the layout's reserve as well.
+     - open
+   * - R2-4
+     - The interface gives the moment at which a CTRL.REFUSE_SPILL write
+       takes effect only at an internal point (the top's share stages), so a
+       bench at the top's ports cannot check a write in mid-traffic. A write
+       whose header arrives at ring cycle t is executed somewhere between ring
+       cycles t+3 and t+9, about 60 core cycles in which 60 exposure rows
+       pass, and any of them may have taken either value. The lane port
+       ``share_refuse`` also follows the register in every cycle, while every
+       other ``share_*`` signal is 0 in a cycle without a row.
+     - medium
+     - The interface states the core cycle of a register write relative to
+       its ring frame, with the synchronizers' one cycle of uncertainty, which
+       row on ``blank_data`` is the first to take the new value (13 cycles
+       from X's port to ``blank_valid`` by the latency table), and that the
+       row at the uncertain cycle may take either value. It states that
+       ``share_refuse`` carries the register's value in every cycle.
+     - open
+   * - R2-5
+     - Nothing tells software how to use the bit. CTRL holds ENABLE too, so a
+       write of 0x02 to start refusing stops the engine after the window. A
+       calibration tile is refused whole only if the bit is written before the
+       tile's first row reaches the share stages, which software cannot see
+       while tiles stream. At S = 1 a write that lands between the passes of
+       row pair 5 leaves its pixels with accepting and refusing passes. A core
+       reset clears the bit without notice, so a calibration run that meets
+       one goes on with spill accepted, and a ring reset can lose the response
+       of a CTRL write that was done. The integration notes and their
+       bring-up steps do not mention the bit.
+     - medium
+     - The specification (Control) and the integration notes give the
+       procedure. CTRL is written read-modify-write. For a refused tile,
+       ENABLE is cleared, IDLE is awaited and 0x03 is written, and the bit is
+       cleared the same way. After a core reset, or a ring reset during a CTRL
+       write, CTRL is read back and written again.
+     - open
+   * - R2-6
+     - The specification says that the bit serves calibration exposures in
+       which each beamlet's dose is seen without its neighbours' spill. The
+       requirements ask for no such function, and the bit does not isolate a
+       beamlet. A pixel under a dead beamlet at a pass that is not its last,
+       with s = 50, keeps L0 = 50 as its residual, and the next pass's
+       beamlet, 16 beamlet rows away, is commanded 50 + 50 = 100 with the bit
+       set. Only spill along the row is refused.
+     - low
+     - Control states what the bit removes (shares along the row) and what
+       stays (the residual chain over the pixel's four beamlets), and gives
+       the calibration use as the reason for the function, not as a
+       requirement, until the beam calibration group asks for it.
+     - open
+   * - R2-7
+     - The specification keeps the lane sizes of revision 1 (22,073 cells and
+       3,035 um2 at synthesis) and counts the gate as 200 cells and 20
+       registers. Synthesis of revision 2 gives 22,589 cells, 516 more, of
+       which 296 are not accounted for, and 3,131.9 um2, 65.7 more. With the
+       growth to routing of run 12 (46.8% routed from 3,066.2 um2) that is
+       about 47.4% routed, above the 47% that the outline is derived for, and
+       about 120,500 placed cells in the engine against about 116,000 in the
+       requirements (118,193 in run 12).
+     - low
+     - The derivations in Partitions and floorplan are redone from revision
+       2's synthesis, and its routed utilization is recorded in a run record.
+       Where it stays above 47%, the README's table gives the figure against
+       the target, and the outline stays.
+     - open
+   * - R2-8
+     - The spill input budget of 350 ps is derived as 250 ps plus the 100 ps
+       that ECO 1 may take in the accept stage. In revision 2 the slot's AND
+       cell is in the base, and ECO 1 changes only the enable, which reaches
+       the gate at about 112 ps against the slot's 350 ps or later at
+       synthesis. ECO 1 takes nothing from this path, which meets the budget
+       by 9.3 ps in synthesis's estimate (``spill_east_in[0]`` to
+       ``g_position[15].u_phase2.balance_c4[10]``).
+     - low
+     - The 350 ps stays. Its derivation in Partition port budgets, and the
+       lane constraints' comment, give the 100 ps as margin for the top's
+       spill wiring, no longer as ECO 1's.
+     - open
+   * - R2-9
+     - Lane pipeline and ECO provisions name positions 0, 1, 14 and 15 and
+       200 gate cells, which hold only at SPILL_REACH = 2. At 1 the slot
+       positions are 0 and 15 (180 cells), and at 3 they are 0 to 2 and 13 to
+       15 (220 cells). The RTL's SLOT parameter follows N correctly.
+     - low
+     - The specification states them in N: positions 0 to N - 1 and 16 - N
+       to 15, 160 + 20N gate cells. The structural check of the accept gate
+       takes its slot positions from N.
+     - open
+   * - R2-10
+     - Can a row be refused on one side of a lane boundary and not the
+       other? A CTRL write at core edge w while row u is at X's port: all
+       four share stages take the new value with that row at edge w + 1, each
+       lane carries it beside the row through the port register and c0 to c2,
+       and each position's accept register holds it at the row's c3. A bus
+       slot at c3 belongs to the row that the receiving lane has at c3, so
+       both sides of every boundary refuse or accept row u alike. It cannot
+       happen in the base. Only ECO 1's refusal, which is per pixel, differs
+       across a boundary.
+     - none
+     - none needed
+     - open
+   * - R2-11
+     - Loop and residual chain. The refuse bit runs in registers beside the
+       row's, and none enters the residual loop, which keeps its 5 edges (c0
+       read to c5 write). share_valid to ontime_valid stays 11 cycles. At
+       S = 1 a row refused at one pass writes sat8(D0 - E1 - V_sent) at c5,
+       which the next pass reads 6 cycles after the first read, as before.
+       The S_own adder before the gate stays in the c3 to c4 stage, and
+       synthesis's estimate meets the clock by 1 ps (2 ps for revision 1).
+     - none
+     - none needed
+     - open
+   * - R2-12
+     - Dose balance at reach 2 with the bit set. Lane 1's position 0
+       (k = 16), dead at its last pass with D0 = 80, sends four shares of 20
+       (V_sent = 80): slots 1 and 2 of lane 1's west bus carry 20 each to
+       k = 15 and 14, and lane 1's positions 1 and 2 get 20 each. Lane 0's
+       counter adds its inbound slots (40) to the row's inflow and its gates
+       keep them out of L1, so it counts 40 dropped. Lane 1's counter takes
+       D0 = 80 less 40 sent out, the sender's L1 = 80 - 0 - 80 = 0, and 40
+       kept out of positions 1 and 2, so it counts 40 dropped. In all 80 in =
+       0 delivered + 80 dropped + 0 edge loss. The same pixel at k = 0 gives
+       40 edge loss and 40 dropped. With the bit clear the shares enter the
+       receivers' L1.
+     - none
+     - none needed
+     - open
+   * - R2-13
+     - Ranges and budgets. S_own is at most 382 in magnitude (reach 1, two
+       shares of trunc(-383 / 2) = -191), within 10 bits signed (the
+       specification's 384 is a bound). With the gate, C1, C1 against Cmax
+       and the balance stay within about -770 to +446, within 11 bits. The
+       counter's row total already adds every inbound slot, so refused slots
+       need no more width. The south band takes one more bit, 483 of the 511
+       that 28.08 um holds at 18.2 tracks per um. The lane's clock tree takes
+       20 more sinks (3,993) and the top's 5, a change of 0.5%.
+     - none
+     - none needed
+     - open
+   * - R2-14
+     - Mode changes. Under a core reset with the bit set in mid-tile, the
+       top's registers clear it a few edges into the reset, and the six stages
+       behind it (share stage, lane port register, c0 to c2 and the accept
+       register, none with a reset) are filled with 0 while the clock gates
+       are open under reset, well inside the 16-cycle minimum. Every row after
+       the reset accepts. A ring reset alone leaves the bit, a ring write that
+       meets a core reset changes nothing, and both resets together clear it.
+       With ENABLE cleared the bit may be written while the lane clocks are
+       gated, since it travels with each row. A status access is taken only
+       while idle and never shares the handshake with a CTRL write. In shift
+       the accept registers are scanned, and the core reset after shift
+       clears them as above.
+     - none
+     - none needed
+     - open
+   * - R2-15
+     - ECO 1 on revision 2. Each accept register's QN output drives an
+       inverter that drives the position's 10 or 20 gate cells, and
+       ``state_out[1:0]`` and ``fraction_out[7]`` each drive an inverter in
+       the same position. ECO 1's refuse = !accept_q | (state == weak &&
+       !w[7]) is one AO31 cell a position (state[1] and state[0] from their
+       inverters, the QN outputs of w[7] and of the accept register) in front
+       of the existing inverter. That is 16 cells and no flop, against 300
+       cells and no flops. The reserve covers the decode on the accept
+       register's paths (R2-3 for its other inputs).
+     - none
+     - none needed
+     - open

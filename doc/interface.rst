@@ -112,7 +112,8 @@ scan_out          out   4
 ================= ===== ====== =====================================================
 
 Every ``share_*`` output of X and every spill bus of a lane is 0 in a cycle
-that carries no row. Lanes run in lockstep:
+that carries no row. A lane's ``share_refuse`` is the top's: it carries
+CTRL.REFUSE_SPILL in every cycle, with or without a row. Lanes run in lockstep:
 the slots on a bus belong to the row that the receiving lane has at c3 in the
 same cycle. A status access is taken only while the engine is idle. A write
 reads the word, replaces the entry and writes the word back. A fill writes
@@ -227,9 +228,13 @@ ring access and a window's status reads             status accesses are refused 
 STAGGER or STATUS_CMD written while not idle        refused: error flag, ERROR.REFUSED, no change
 ENABLE cleared mid-window                           the window finishes; no new window starts; the input
                                                     takes no beat
-REFUSE_SPILL set or cleared in mid-traffic          rows that pass the top's share stages from the cycle
-                                                    after the write take the new value, in all four lanes
-                                                    alike; no row is split, and the dose balance holds
+REFUSE_SPILL set or cleared in mid-traffic          the rows that X presents from the cycle after the core
+                                                    executes the write take the new value, in all four
+                                                    lanes alike; no row is split, and the dose balance
+                                                    holds. The core executes a write between the request's
+                                                    crossing and its response, so rows sent in that span
+                                                    may take either value: software that needs whole
+                                                    tiles refused changes the bit while IDLE is set
 ENABLE set while a tile waits                       the window starts 2 cycles after cfg_enable reaches
                                                     X's port
 read and write of one bank address in one cycle     never happens; a model that sees it stops the run

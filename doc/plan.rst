@@ -273,8 +273,9 @@ The accept gate. In each position the own lane's shares are summed first
 position's bus slot reach the rest of the phase 2 arithmetic only through
 the accept gate: one AND cell for each bit of S_own and one for each bit of
 the slot, in a module (``dce_lane_accept_gate``) that synthesis keeps whole.
-Positions 0, 1, 14 and 15 take a slot and have two gates; the others have
-one, 200 gate cells a lane. The gate's enable is the position's accept
+Positions 0 to N - 1 and 16 - N to 15 take a slot and have two gates; the
+others have one, 160 + 20N gate cells a lane (200 at N = 2: positions 0, 1,
+14 and 15 take a slot). The gate's enable is the position's accept
 register (``u_phase1.accept_q``), loaded at c3 with the row's acceptance,
 the inverse of ``share_refuse`` three stages after the lane port. The
 sixteen positions each have their own copy, so that the enable stays local
@@ -324,17 +325,25 @@ to X. It is then seen as busy before IDLE can assert.
 
 * Clearing ENABLE lets the current window finish and starts no new one. With
   ENABLE at 0 the raster input takes no beat.
-* CTRL.REFUSE_SPILL turns spill acceptance off, for calibration exposures,
-  in which each beamlet's dose is to be seen without its neighbours' spill.
-  It may be written at any time. A row takes the value that the register
-  holds in the cycle in which the row passes the top's share stages, which
-  is the same cycle for all four lanes, so a row is refused whole, on both
-  sides of every lane boundary. Senders still spill as before; every share
-  that a refusing row receives is dropped and counted in the receiving
-  lane's dropped-dose counter, so the dose balance holds with the bit set,
-  cleared or changed mid-tile. The passes of one pixel may then differ. The
-  core reset clears it, so shares are accepted after every core reset; the
-  ring reset leaves it.
+* CTRL.REFUSE_SPILL turns spill acceptance off. Every pixel of a refusing
+  row refuses every share along the row, its own lane's and the bus slot's.
+  It removes the spill between neighbouring pixels only: the residual chain
+  over a pixel's four beamlets, the clamps and the on-time rule stay. Its
+  use is calibration exposures, in which the dose of each pixel is to be
+  seen without its neighbours' spill; no other function depends on it. It
+  may be written at any time. A row takes the value that the register holds
+  in the cycle in which X presents the row, which the top's share stages
+  register for all four lanes in the same edge, so a row is refused whole,
+  on both sides of every lane boundary. Senders still spill as before;
+  every share that a refusing row receives is dropped and counted in the
+  receiving lane's dropped-dose counter, so the dose balance holds with the
+  bit set, cleared or changed mid-tile. A write in mid-tile may leave a
+  pixel with accepting and refusing passes. The core reset clears it, so
+  shares are accepted after every core reset; the ring reset leaves it.
+  Software writes CTRL whole, since it also holds ENABLE. To refuse whole
+  tiles it clears ENABLE, waits for IDLE, and writes ENABLE and REFUSE_SPILL
+  together (0x03); it returns in the same way (0x01). After a core reset, or
+  a ring reset during a CTRL write, it reads CTRL back and writes it again.
 * STAGGER and the status RAM are accessed only while IDLE is asserted. An
   access at any other time is refused: nothing is written, the ring response
   carries the error flag, and ERROR.REFUSED is set.
@@ -481,7 +490,11 @@ bus slot three late adders, so the only cut for the gate was the 478 share
 bits themselves, and ECO 1 added 743 cells against 300. Revision 2 puts the
 accept gate into the base netlist, with a function of its own
 (CTRL.REFUSE_SPILL, Control), and leaves the lane's outline, the loop's five
-edges and every other function as they were. X is not changed.
+edges and every other function as they were. The top changes with it: the
+CTRL bit and one register a share stage, which carries the bit to its lane.
+X is not changed. From release 2.0 the frozen base of the ECOs is revision 2,
+and ECO 1's counts of cells and flops are taken against it; release 1.1
+stays as tagged, with its ECO revision open against revision 1.
 
 ========= ===================== =====================================
 level     die (um)              core (um), derived from
@@ -518,8 +531,10 @@ share_*, cfg_* inputs         400 ps    a top register under the partition and
                                         up to 28 um of band
 raster_* inputs (X)           500 ps    the top's 425 ps budget and its pin wire
 spill_*_in (lane)             350 ps    250 ps from the neighbour's edge register
-                                        across a 10 um channel, plus the 100 ps
-                                        that ECO 1 may take in the accept stage
+                                        across a 10 um channel, plus 100 ps of
+                                        margin (held for ECO 1's gate in this
+                                        path in revision 1; in revision 2 the
+                                        slot's AND cell is in the base)
 ============================= ========= ==========================================
 
 The top's ports: raster inputs 425 ps, blanking outputs 380 ps, and ring ports
