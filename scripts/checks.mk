@@ -6,10 +6,11 @@ checks_platform = $(FLOW_HOME)/platforms/asap7
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-crosstalk check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
+.PHONY: check-accept-gate check-accept-gate-eco
 .SECONDEXPANSION:
 
 checks:
-	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate; do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # LEVELS
@@ -18,6 +19,7 @@ checks:
 check_instances_dce := u_x:dce_x u_lane0:dce_lane u_lane1:dce_lane u_lane2:dce_lane u_lane3:dce_lane
 check_partitions = $(sort $(foreach pair,$(check_instances_$(1)),$(lastword $(subst :, ,$(pair)))))
 check_netlist = $(or $(CHECKS_NETLIST_$(1)),$(BUILD)/$(1)/final.v)
+check_synth_netlist = $(or $(CHECKS_SYNTH_$(1)),$(BUILD)/$(1)/synth.v)
 check_netlists = $(call check_netlist,$(1)) $(foreach partition,$(call check_partitions,$(1)),$(call check_netlist,$(partition)))
 check_macro_lefs = $(checks_platform)/lef/fakeram7_64x256.lef $(checks_platform)/lef/fakeregfile_128x64.lef
 check_lefs = $(check_macro_lefs) $(foreach partition,$(call check_partitions,$(1)),$(BUILD)/$(partition)/views/$(partition).lef)
@@ -90,14 +92,37 @@ checks-force:
 # FLAT TIMING
 flat_sessions = $(foreach mode,func shift,$(foreach corner,$(CHECKS_CORNERS),$(CHECKS)/timing/dce/$(mode)-$(corner).txt))
 
+# The setup reserve of the accept gates' enables (the specification, Lane
+# pipeline and ECO provisions): the worst setup slack of the paths from the
+# registers that the enable decodes through the gate cells, in each lane
+# instance (scripts/flat_timing.tcl), at SS in func and under the crosstalk
+# estimate. The base holds 100 ps for ECO 1's decode; the ECO revision has
+# spent it and sets ACCEPT_ENABLE_SETUP_MIN_PS=0 (eco/eco.mk). Every lane
+# instance must show all its gate outputs and at least one timed endpoint, so
+# that paths not found fail rather than pass; that every gate cell is there,
+# and no other, is check-accept-gate's part.
+ACCEPT_ENABLE_SETUP_MIN_PS ?= 100
+accept_lanes = $(words $(filter %:dce_lane,$(check_instances_dce)))
+# The gate cells of a lane, 160 + 20N at spill reach N, from the RTL package
+accept_package := rtl/dce_pkg.sv
+accept_parameter = $(shell sed -n 's/^ *localparam int $(1) *= *\([0-9][0-9]*\);.*/\1/p' $(accept_package))
+accept_gate_cells = $(shell expr '(' $(call accept_parameter,LANE_POSITIONS) + 2 '*' $(call accept_parameter,SPILL_REACH) ')' \
+  '*' $(call accept_parameter,SPILL_WIDTH) 2>/dev/null)
+accept_enable_limits = --min 'accept_enable*_setup_wns_ps=$(ACCEPT_ENABLE_SETUP_MIN_PS)' --min 'accept_enable*_endpoints=1' \
+  --min 'accept_enable_*_gate_outputs=$(accept_gate_cells)' --min accept_enable_lanes=$(accept_lanes) --list 'accept_enable*'
+
 check-flat-timing:
 	@mkdir -p $(CHECKS)
-	@status=0; $(checks_make) $(flat_sessions) || status=$$?; \
+	@prior=0; $(checks_make) $(flat_sessions) || prior=$$?; status=0; \
 	python3 scripts/limits.py --title "flat timing of dce with its partitions, setup and hold (ps)" \
-	  --report $(CHECKS)/flat-timing.rpt --prior $$status \
+	  --report $(CHECKS)/flat-timing.rpt --prior $$prior \
 	  --min setup_wns_ps=0 --min hold_wns_ps=0 --max unannotated_nets=0 --max partial_nets=0 \
 	  --max unclocked_pins=0 --max unconstrained_endpoints=0 --max '*_unreached_sinks=0' \
-	  --list 'setup_*' --list 'hold_*' $(flat_sessions)
+	  --list 'setup_*' --list 'hold_*' $(flat_sessions) || status=1; \
+	python3 scripts/limits.py --title "setup slack through the accept gates' enables, func at SS (ps, at least $(ACCEPT_ENABLE_SETUP_MIN_PS))" \
+	  --report $(CHECKS)/accept-enable-setup.rpt --prior $$prior $(accept_enable_limits) \
+	  $(CHECKS)/timing/dce/func-ss.txt || status=1; \
+	exit $$status
 
 # CLOCK TREE
 # The limits apply at SS, and FF is only reported.
@@ -234,6 +259,9 @@ check-crosstalk:
 	python3 scripts/limits.py --title "crosstalk estimate by timing windows, every net: hold at SS and FF (ps)" \
 	  --report $(CHECKS)/crosstalk-windows-hold.rpt --prior $$prior --min hold_wns_ps=0 --max unannotated_nets=0 \
 	  --list 'hold_*' --list unannotated_nets $(xtalk_window_sessions) || status=1; \
+	python3 scripts/limits.py --title "crosstalk estimate by timing windows: setup slack through the accept gates' enables at SS (ps, at least $(ACCEPT_ENABLE_SETUP_MIN_PS))" \
+	  --report $(CHECKS)/crosstalk-windows-accept-enable.rpt --prior $$prior $(accept_enable_limits) \
+	  $(CHECKS)/crosstalk/windows/dce/func-ss.txt || status=1; \
 	exit $$status
 
 # MEMORY USE
@@ -257,3 +285,44 @@ check-memory-use:
 	    echo "  pass  $$plusargs ($$files files read)"; else echo "  FAIL  $$plusargs (exit $$sim, $$files files read, $$log)"; status=1; fi; \
 	done < $(CHECKS)/memory_use/runs.txt; [ $$status -eq 0 ] && echo PASS || echo FAIL; } | tee $(CHECKS)/memory-use.rpt; \
 	tail -1 $(CHECKS)/memory-use.rpt | grep -qx PASS
+
+# ACCEPT GATE
+# The accept gate of the lane as the specification (Lane pipeline, ECO
+# provisions) places it, checked cell by cell in the synthesized and the
+# routed netlist of dce_lane by scripts/accept_gate.py: in each position a
+# gate cell a bit of S_own and, in the positions within spill reach of an
+# edge (0, 1, 14 and 15), a gate cell a bit of the bus slot, sizes read from
+# the RTL package; each a two-input AND of the enable and a live value bit,
+# read by logic. In the base the enable is the position's accept register, through
+# buffers and inverters alone. check-accept-gate-eco, which the ECO revision
+# runs (eco/eco.mk), asks instead for ECO 1's decode: a cone with exactly
+# accept_q, state_out[1:0] and fraction_out[7] of the position as support and
+# the function accept && (state != weak || w[7]). Cell functions and pins
+# come from the Liberty views at SS; they are the same at every corner.
+# CHECKS_SYNTH_dce_lane names another synthesized netlist.
+accept_gate_lib_dir = $(checks_platform)/lib/NLDM
+accept_gate_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(accept_gate_lib_dir)/asap7sc7p5t_$(group))) \
+  $(accept_gate_lib_dir)/fakeram7_64x256.lib $(accept_gate_lib_dir)/fakeregfile_128x64.lib
+accept_gate_netlists = synth:$(call check_synth_netlist,dce_lane) final:$(call check_netlist,dce_lane)
+
+# $(call accept_gate_check,OPTIONS,NAME): both netlists, each report in
+# $(CHECKS)/accept_gate/NAME-STAGE.rpt, all of them in $(CHECKS)/NAME.rpt.
+define accept_gate_check
+@rm -rf $(CHECKS)/accept_gate/$(2)-* $(CHECKS)/$(2).rpt && mkdir -p $(CHECKS)/accept_gate
+@status=0; for pair in $(accept_gate_netlists); do \
+  stage=$${pair%%:*}; netlist=$${pair#*:}; stem=$(CHECKS)/accept_gate/$(2)-$$stage; \
+  timeout $(CHECKS_TIMEOUT) python3 scripts/accept_gate.py $(1) --netlist $$netlist --package $(accept_package) \
+    $(addprefix --lib ,$(accept_gate_libs)) --report $$stem.rpt > $$stem.log 2>&1 || status=1; \
+  if [ -f $$stem.rpt ]; then cat $$stem.rpt; else echo "accept gate check of $$netlist left no report:"; tail -5 $$stem.log; fi; \
+  grep -qx 'accept gate PASS' $$stem.rpt 2>/dev/null || status=1; echo; \
+done > $(CHECKS)/$(2).rpt; \
+[ $$status -eq 0 ] && echo PASS >> $(CHECKS)/$(2).rpt || echo FAIL >> $(CHECKS)/$(2).rpt; \
+cat $(CHECKS)/$(2).rpt; exit $$status
+endef
+
+check-accept-gate:
+	$(call accept_gate_check,,accept-gate)
+
+check-accept-gate-eco:
+	$(call accept_gate_check,--eco,accept-gate-eco)

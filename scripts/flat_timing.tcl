@@ -93,6 +93,99 @@ set paths_file [open $::env(CHECK_PATHS) w]
 puts $paths_file $paths
 close $paths_file
 
+# ACCEPT GATE ENABLE
+# The lane's c3 to c4 stage keeps a setup reserve on every path through an
+# accept gate's enable (the specification, Lane pipeline and ECO provisions).
+# In each lane, the level itself or each instance of dce_lane in the top,
+# these are the setup paths through the output of any gate cell from the
+# registers that the enable decodes in either revision: each position's
+# u_phase1.accept_q, and u_phase1.state_out and u_phase1.fraction_out[7],
+# which ECO 1's decode adds and which in the base reach no gate cell. The
+# enable's cone holds no other register (scripts/accept_gate.py checks that),
+# and by the RTL these registers reach a gate cell by its enable alone (the
+# value bits are the shares and the bus slot), so this covers every
+# path through an enable. One worst path per endpoint is counted; a lane
+# without gate cells, registers or paths gives no slack and a count of 0.
+proc accept_lanes {level} {
+  if {$level eq "dce_lane"} {
+    return [list ""]
+  }
+  # The timer names each further instance's module after the instance.
+  set lanes {}
+  foreach cell [get_cells -quiet *] {
+    set name [get_full_name $cell]
+    if {[string first / $name] < 0 && [get_property $cell ref_name] in [list dce_lane dce_lane_$name]} {
+      lappend lanes $name
+    }
+  }
+  return [lsort $lanes]
+}
+set accept_lanes [accept_lanes $level]
+set accept_gate_pattern {^g_position\[\d+\]\.u_phase2\.(u_own_gate|g_slot_gate\.u_slot_gate)\.[^/]+$}
+set accept_register_pattern {^g_position\[\d+\]\.u_phase1\.(accept_q|state_out\[[01]\]|fraction_out\[7\])\$[^/]*$}
+set accept_worst ""
+set accept_endpoints 0
+set accept_gate_cells 0
+set accept_registers 0
+set accept_report ""
+foreach lane $accept_lanes {
+  if {$lane eq ""} {
+    set prefix ""
+    set tag ""
+    set lane_cells [get_cells -quiet *]
+  } else {
+    set prefix "$lane/"
+    set tag "_$lane"
+    set lane_cells [get_cells -quiet $lane/*]
+  }
+  set outputs {}
+  set registers {}
+  foreach cell $lane_cells {
+    set name [string range [get_full_name $cell] [string length $prefix] end]
+    if {[regexp $accept_gate_pattern $name]} {
+      lappend outputs {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    } elseif {[regexp $accept_register_pattern $name] && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend registers $cell
+    }
+  }
+  set worst ""
+  set ends {}
+  if {[llength $outputs] > 0 && [llength $registers] > 0} {
+    set ends [find_timing_paths -from $registers -through $outputs -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    with_output_to_variable lane_report {
+      report_checks -from $registers -through $outputs -path_delay max -format full_clock_expanded
+    }
+    append accept_report "accept gate enable, lane [expr {$lane eq "" ? $level : $lane}]\n$lane_report\n"
+  }
+  if {$lane ne ""} {
+    figure accept_enable${tag}_gate_outputs [llength $outputs]
+    figure accept_enable${tag}_registers [llength $registers]
+    figure accept_enable${tag}_endpoints [llength $ends]
+    figure accept_enable${tag}_setup_wns_ps [expr {$worst eq "" ? "none" : [ps $worst]}]
+  }
+  if {$worst ne "" && ($accept_worst eq "" || $worst < $accept_worst)} {
+    set accept_worst $worst
+  }
+  incr accept_endpoints [llength $ends]
+  incr accept_gate_cells [llength $outputs]
+  incr accept_registers [llength $registers]
+}
+figure accept_enable_lanes [llength $accept_lanes]
+figure accept_enable_gate_outputs $accept_gate_cells
+figure accept_enable_registers $accept_registers
+figure accept_enable_endpoints $accept_endpoints
+figure accept_enable_setup_wns_ps [expr {$accept_worst eq "" ? "none" : [ps $accept_worst]}]
+set paths_file [open $::env(CHECK_PATHS) a]
+puts $paths_file $accept_report
+close $paths_file
+
 # ANNOTATION
 # A driver without parasitics counts only where its net has loads, since the
 # unused outputs of adders and spare gates have no wire.
