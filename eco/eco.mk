@@ -46,7 +46,8 @@
 #   eco-bench          the bench's runs on the revision
 #   eco-checks         the project's own checks on the revision: flat timing,
 #                      clock tree (skew and insertion), scan shift, four-state
-#                      reset and the SLVT share
+#                      reset, the SLVT share and the accept gate (ECO 1's
+#                      decode as the gates' enable)
 #   eco-signoff        the three ECO sign-off configurations, partitions
 #                      first, then eco-checks
 ECO_BUILD ?= build/eco
@@ -217,20 +218,28 @@ eco_signoff_dce := build/signoff/dce_eco
 eco-bench: $(ECO_BUILD)/tree.done
 	$(eco_make) bench
 
+# ECO 1 spends the lane's setup reserve on the accept gates' enables, so the
+# revision holds those paths to ordinary setup (ACCEPT_ENABLE_SETUP_MIN_PS,
+# scripts/checks.mk), and its accept gate check asks for ECO 1's decode in the
+# patched synthesis and the routed ECO netlist of the lane.
+eco_accept_settings = $(if $(filter eco1,$(ECO_STEPS)),ACCEPT_ENABLE_SETUP_MIN_PS=0) \
+  CHECKS_SYNTH_dce_lane=$(call eco_folder,dce_lane)/synth.v
+eco_accept_check = $(if $(filter eco1,$(ECO_STEPS)),check-accept-gate-eco,check-accept-gate)
+
 eco-checks: $(ECO_BUILD)/tree.done
 	$(eco_make) CHECKS=$(ECO_BUILD)/checks $(foreach level,$(FLOW_LEVELS),CHECKS_NETLIST_$(level)=$(call eco_folder,$(level))/final.v \
-	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) checks-eco-run
+	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) $(eco_accept_settings) checks-eco-run
 
-# The crosstalk bound and estimate of the revision, reported alone: the ECO
-# stage repairs its new cells on plain timing, so the revision is not held to
-# them (eco-checks leaves them out).
+# The crosstalk bound and estimate of the revision. The ECO stage repairs its
+# new cells on plain timing, so they are a check of their own, which
+# eco-signoff runs after eco-checks.
 eco-check-crosstalk: $(ECO_BUILD)/tree.done
 	$(eco_make) CHECKS=$(ECO_BUILD)/checks $(foreach level,$(FLOW_LEVELS),CHECKS_NETLIST_$(level)=$(call eco_folder,$(level))/final.v \
-	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) check-crosstalk
+	  CHECKS_SIGNOFF_$(level)=$(eco_signoff_$(level))) $(eco_accept_settings) check-crosstalk
 
 .PHONY: checks-eco-run eco-check-crosstalk
 checks-eco-run:
-	@status=0; for check in check-flat-timing check-clock-tree check-scan-shift check-four-state check-slvt; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-scan-shift check-four-state check-slvt $(eco_accept_check); do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # SIGN-OFF OF THE REVISION
@@ -244,3 +253,4 @@ eco-signoff:
 	$(MAKE) eco-layout-dce
 	signoff run signoff/dce_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
+	$(MAKE) eco-check-crosstalk

@@ -236,6 +236,35 @@ proc apply_setup_reserves {} {
   }
 }
 
+# CROSSTALK TIMER AND LAYOUT SIGNATURE
+# Used by the crosstalk stage and the ECO stage.
+# The coupling timer on (1) or off (0), from the tool include
+proc crosstalk_timer {state} {
+  set name [expr {$state ? "FLOW_CROSSTALK_TIMER" : "FLOW_CROSSTALK_TIMER_OFF"}]
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name names no timer setup"
+  }
+  uplevel #0 [list source $::env($name)]
+}
+
+# Each cell's master and place, and each signal net's connections
+proc layout_signature {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
+    lappend pins {*}[lmap term [$net getBTerms] {$term getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
 # The level's routing layers and global-route adjustment, for the steps that route
 proc set_flow_routing_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -61,13 +61,14 @@ foreach name $::eco_touched_nets {
 legalize_only $::eco_new_cells
 check_placement
 
-# Timing repair of the ECO's cells, where FLOW_ECO_REPAIR is 1, with a setup
-# margin of FLOW_ECO_REPAIR_MARGIN ps, on global-route parasitics. Every other
-# cell is dont_touch and locked meanwhile, and every net that the edits did not
-# touch dont_touch, so that only new cells are sized, rebuilt (-remap) or
-# removed and only touched nets buffered. Cells that the repair adds are new
-# cells too; the proofs of equivalence judge what it rebuilt.
-if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
+# HOLDING THE BASE
+# While the ECO's own cells are repaired, every other cell is dont_touch and
+# locked, and every net that the edits did not touch dont_touch, so that only
+# new cells are sized or removed and only touched nets
+# buffered. Cells that a repair adds are new cells too; the proofs of
+# equivalence judge what it rebuilt. hold_base returns what release_base frees.
+proc hold_base {} {
+  set block [ord::get_db_block]
   set new_names [dict create]
   foreach name $::eco_new_cells {
     dict set new_names $name 1
@@ -76,11 +77,9 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
   foreach name $::eco_touched_nets {
     dict set touched_names $name 1
   }
-  set before [dict create]
   set held_cells {}
   set locked_cells {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
     if {[dict exists $new_names [$inst getName]]} {
       continue
     }
@@ -100,11 +99,11 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
       lappend held_nets $net
     }
   }
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  repair_timing -setup -setup_margin $::env(FLOW_ECO_REPAIR_MARGIN) -skip_gate_cloning -skip_pin_swap -remap
-  report_worst_slack -max -digits 1
+  return [list $held_cells $locked_cells $held_nets]
+}
+
+proc release_base {held} {
+  lassign $held held_cells locked_cells held_nets
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
@@ -114,12 +113,19 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
-  # New cells and nets that the repair took out again leave the lists
+}
+
+# After a repair: new cells and nets that it took out leave the lists, and
+# the cells that it added join them with their nets. Returns the added cells.
+proc take_repair {before} {
+  set block [ord::get_db_block]
   set ::eco_new_cells [lmap name $::eco_new_cells {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
   set ::eco_touched_nets [lmap name $::eco_touched_nets {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]
+  set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend ::eco_new_cells [$inst getName]
+      lappend added [$inst getName]
       foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && ([$term isInputSignal] || [$term isOutputSignal])} {
           lappend ::eco_touched_nets [[$term getNet] getName]
@@ -128,6 +134,25 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1} {
     }
   }
   set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
+  return $added
+}
+
+# Timing repair of the ECO's cells, where FLOW_ECO_REPAIR is 1, with a setup
+# margin of FLOW_ECO_REPAIR_MARGIN ps, on global-route parasitics.
+set eco_repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR) == 1}]
+if {$eco_repair} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set held [hold_base]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  repair_timing -setup -setup_margin $::env(FLOW_ECO_REPAIR_MARGIN) -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  report_worst_slack -max -digits 1
+  release_base $held
+  take_repair $before
   legalize_only $::eco_new_cells
   check_placement
   global_route -start_incremental
@@ -150,6 +175,153 @@ global_route -end_incremental
 route_detailed [file join $reports eco_route_drc.rpt] eco
 check_placement
 report_eco_timing eco_route
+
+# REPAIR UNDER COUPLING
+# Where the ECO's cells are repaired, they are repaired again on the routed
+# layout under the router's timer with coupling by timing windows, as the
+# base's crosstalk stage repairs a whole level (the estimate that make
+# eco-check-crosstalk reads). A round has two steps:
+#   1. threshold-voltage swaps only, on any cell but the clock network's and
+#      the macros: a swap keeps the cell's footprint, pins and place, so it
+#      needs no legalization and no new wire;
+#   2. the ECO's own repair as above, the base held.
+# Both aim at the base crosstalk stage's setup margin (xtalk_setup_margin).
+# Then hold repair of ends that miss. New and resized cells of step 2 are
+# legalized alone and the nets on them, or whose connections changed, routed
+# again. The rounds end when setup and hold meet under coupling, a round
+# changes nothing, or xtalk_rounds run out. The timer is off again before the
+# database is saved.
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
+
+proc clock_network_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc vt_swap_step {} {
+  set block [ord::get_db_block]
+  set held_cells {}
+  set locked_cells {}
+  foreach inst [$block getInsts] {
+    if {[clock_network_cell $inst]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+      }
+    } elseif {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend ::eco_freed_cells $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked_cells $inst
+    }
+  }
+  repair_timing -setup -setup_margin $::xtalk_setup_margin -sequence vt_swap -skip_last_gasp
+  release_base [list $held_cells $locked_cells {}]
+  foreach inst $::eco_freed_cells {
+    $inst setDoNotTouch 1
+  }
+  set ::eco_freed_cells {}
+}
+set eco_freed_cells {}
+
+proc coupled_round {round} {
+  global reports
+  set block [ord::get_db_block]
+  lassign [layout_signature] cells_before nets_before
+  global_route -start_incremental
+  vt_swap_step
+  set held [hold_base]
+  repair_timing -setup -setup_margin $::xtalk_setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  if {[worst_slack -min] < 0} {
+    repair_hold 0
+  }
+  release_base $held
+  set added [take_repair $cells_before]
+  set changed $added
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      continue
+    }
+    set before [lindex [dict get $cells_before $name] 0]
+    set master [[$inst getMaster] getName]
+    if {$before eq $master} {
+      continue
+    }
+    if {[vt_family $before] eq [vt_family $master]} {
+      incr swapped
+    } else {
+      lappend changed $name
+    }
+  }
+  legalize_only $changed
+  check_placement
+  lassign [layout_signature] cells_after nets_after
+  set reroute [dict create]
+  foreach name $changed {
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set reroute $name 1
+    }
+  }
+  foreach name [dict keys $reroute] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend ::eco_touched_nets $name
+  }
+  set ::eco_touched_nets [lsort -unique $::eco_touched_nets]
+  puts "eco: coupled round $round: $swapped threshold swaps, [llength $added] cells added, [expr {[llength $changed] - [llength $added]}] resized, [dict size $reroute] nets routed again"
+  global_route -end_incremental
+  route_detailed [file join $reports eco_route_drc.rpt] "eco: coupled round $round"
+  check_placement
+  return [expr {$swapped + [dict size $reroute]}]
+}
+
+if {$eco_repair} {
+  extract_for_timing
+  crosstalk_timer 1
+  report_stage eco_coupled
+  for {set round 1} {$round <= $xtalk_rounds} {incr round} {
+    set setup_slack [worst_slack -max]
+    set hold_slack [worst_slack -min]
+    puts "eco: coupled round $round starts at setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+    if {$setup_slack >= 0 && $hold_slack >= 0} {
+      break
+    }
+    if {[coupled_round $round] == 0} {
+      break
+    }
+    extract_for_timing
+    report_stage eco_coupled_round$round
+  }
+  puts "eco: coupled repair ends at setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  crosstalk_timer 0
+  run_router_settings
+  report_eco_timing eco_route_coupled
+}
 
 # Record of the edits
 set handle [open [file join $reports eco_edits.txt] w]
