@@ -86,6 +86,17 @@ def ontime(entry, command):
     return (c * (64 + trim)) // 64
 
 
+def accepts(entry, refuse, options):
+    """Whether a pixel accepts the shares addressed to it (the specification,
+    Residual and spill, Phase 2): not in a row that passes the share stages
+    with CTRL.REFUSE_SPILL set, and with ECO 1 not under a weak beamlet with w
+    below 128."""
+    if refuse:
+        return False
+    state, _, w = entry_fields(entry)
+    return not (options.eco1 and state == WEAK and w < 128)
+
+
 def share(dose, pass_index, position, eco2=False):
     remainder_pass = position % 4 if eco2 else 0
     return dose // 4 + (dose % 4 if pass_index == remainder_pass else 0)
@@ -147,11 +158,16 @@ def spill_shares(v, spill_reach):
     return shares, 2 * sum(shares)
 
 
-def expose_row(shares_in, residuals, entries, first, last, options):
+def expose_row(shares_in, residuals, entries, first, last, options, refuse=False, accept_rule=None):
     """Both phases for one exposure row in one pass.
 
     shares_in are the splitter's shares s, residuals the stored R (ignored at
-    the first pass) and entries the status words of the beamlet row.
+    the first pass) and entries the status words of the beamlet row. refuse is
+    the CTRL.REFUSE_SPILL value that the row took at the share stages: every
+    pixel of the row then refuses every share, and the senders spill as
+    before. accept_rule(sender, target, entry, refuse, options), where given,
+    stands in for the specification's rule (accepts), so that a case can be
+    shown to tell a faulty acceptance apart from the right one.
     """
     reach = options.spill_reach
     count = len(shares_in)
@@ -186,8 +202,11 @@ def expose_row(shares_in, residuals, entries, first, last, options):
                 if target < 0 or target >= count:
                     edge_loss += piece
                     continue
-                state, _, w = entry_fields(entries[target])
-                if options.eco1 and state == WEAK and w < 128:
+                if accept_rule is None:
+                    accepted = accepts(entries[target], refuse, options)
+                else:
+                    accepted = accept_rule(k, target, entries[target], refuse, options)
+                if not accepted:
                     refused_at[target] += piece
                 else:
                     s_in[target] += piece
@@ -221,6 +240,42 @@ def expose_row(shares_in, residuals, entries, first, last, options):
                        "C1": command, "E1": e1, "L1": l1})
     return RowResult(ontimes, delivered_dose, written, dropped, edge_loss,
                      sum(refused_at), detail)
+
+
+# SPILL ACCEPTANCE CONTROL
+
+@dataclass(frozen=True)
+class Refusal:
+    """CTRL.REFUSE_SPILL over one window, row by row (the specification,
+    Control). A row takes the value that the register holds when the row passes
+    the top's share stages, so the setting is given by window cycle: the value
+    at the window's first row, and change points (window cycle, value) in cycle
+    order, each of which holds from its cycle on."""
+    initial: bool = False
+    changes: tuple = ()
+
+    def __post_init__(self):
+        cycles = [cycle for cycle, _ in self.changes]
+        if cycles != sorted(set(cycles)) or any(not 0 <= cycle < WINDOW_CYCLES for cycle in cycles):
+            raise ValueError(f"change points out of order or range: {self.changes}")
+
+    def at(self, cycle):
+        value = self.initial
+        for start, setting in self.changes:
+            if cycle >= start:
+                value = setting
+        return bool(value)
+
+    @property
+    def final(self):
+        return bool(self.changes[-1][1]) if self.changes else bool(self.initial)
+
+
+def as_refusal(refuse):
+    """A Refusal from a Refusal, a bool for the whole window, or None (cleared)."""
+    if isinstance(refuse, Refusal):
+        return refuse
+    return Refusal(bool(refuse))
 
 
 # STATUS MAP
@@ -268,10 +323,15 @@ class TileResult:
     refused: int
     input_dose: int
     events: dict
+    refused_rows: int = 0       # rows that took CTRL.REFUSE_SPILL set
 
 
-def expose_tile(image, status, options):
-    """One window for a tile given as image[v][u] (raster row v, column u)."""
+def expose_tile(image, status, options, refuse=None, accept_rule=None):
+    """One window for a tile given as image[v][u] (raster row v, column u).
+
+    refuse is the CTRL.REFUSE_SPILL setting over the window: a Refusal, a bool
+    for the whole window, or None (cleared). accept_rule is as for expose_row."""
+    refusal = as_refusal(refuse)
     slots = schedule(options.stagger)
     by_pair = {}
     for slot in slots:
@@ -283,8 +343,9 @@ def expose_tile(image, status, options):
     refused = 0
     clamps = 0
     ontimes_at = {}
+    refused_rows = 0
     events = {"cmax_limit": 0, "negative_spill": 0, "edge_share": 0, "dropped_nonzero": 0,
-              "sat_residual": 0, "negative_command": 0}
+              "sat_residual": 0, "negative_command": 0, "refused_share": 0}
 
     # RESIDUAL CHAIN BY ROW
     for row in range(ROWS):
@@ -295,7 +356,10 @@ def expose_tile(image, status, options):
         for slot in chain:
             shares_in = [share(doses[k], slot.pass_index, k, options.eco2) for k in range(POSITIONS)]
             entries = status.row(slot.beam_row)
-            result = expose_row(shares_in, residuals, entries, slot.first, slot.last, options)
+            row_refused = refusal.at(slot.cycle)
+            refused_rows += int(row_refused)
+            result = expose_row(shares_in, residuals, entries, slot.first, slot.last, options, row_refused,
+                                accept_rule)
             if not slot.last:
                 residuals = result.residual
             for lane in range(LANES):
@@ -323,23 +387,33 @@ def expose_tile(image, status, options):
                 events["edge_share"] += 1
             if any(result.dropped):
                 events["dropped_nonzero"] += 1
+            if result.refused:
+                events["refused_share"] += 1
 
     input_dose = sum(sum(line) for line in image)
     if input_dose != total_delivered + sum(dropped) + edge_loss:
         raise AssertionError(f"dose balance: input {input_dose}, delivered {total_delivered}, "
                              f"dropped {sum(dropped)}, edge loss {edge_loss}")
     rows = [(slot.pass_index, slot.row, ontimes_at[(slot.pass_index, slot.row)]) for slot in slots]
-    return TileResult(rows, dropped, edge_loss, total_delivered, clamps, refused, input_dose, events)
+    return TileResult(rows, dropped, edge_loss, total_delivered, clamps, refused, input_dose, events,
+                      refused_rows)
 
 
-def expose_tiles(images, status, options):
-    """Windows for tiles exposed back to back; returns the rows and the counter totals."""
+def expose_tiles(images, status, options, refusals=None):
+    """Windows for tiles exposed back to back; returns the rows and the counter totals.
+
+    refusals gives each window's CTRL.REFUSE_SPILL setting (see expose_tile);
+    None leaves it cleared throughout."""
     rows = []
     dropped = [0] * LANES
     edge_loss = 0
     clamps = 0
-    for image in images:
-        result = expose_tile(image, status, options)
+    if refusals is None:
+        refusals = [None] * len(images)
+    if len(refusals) != len(images):
+        raise ValueError("one refusal setting a window")
+    for image, refuse in zip(images, refusals):
+        result = expose_tile(image, status, options, refuse)
         rows += result.rows
         dropped = [wrap32(total + part) for total, part in zip(dropped, result.dropped)]
         edge_loss = wrap32(edge_loss + result.edge_loss)

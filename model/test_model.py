@@ -19,9 +19,9 @@ def row_of(entries_at, fill=0):
     return entries
 
 
-def expose(shares, residuals, entries, first, last, reach, eco1=False):
+def expose(shares, residuals, entries, first, last, reach, eco1=False, refuse=False):
     options = model.Options(spill_reach=reach, eco1=eco1)
-    return model.expose_row(shares, residuals, entries, first, last, options)
+    return model.expose_row(shares, residuals, entries, first, last, options, refuse)
 
 
 def truncated(value, weight):
@@ -333,6 +333,171 @@ class BalanceTest(unittest.TestCase):
             result = model.expose_tile(image, status, model.Options(stagger=1, spill_reach=reach))
             self.assertGreater(result.events["cmax_limit"], 0)
             self.assertEqual(result.input_dose, result.delivered + sum(result.dropped) + result.edge_loss)
+
+
+class RefusalTest(unittest.TestCase):
+    """CTRL.REFUSE_SPILL: every pixel of a row that takes it refuses every share."""
+
+    def row_with_senders(self):
+        # dead senders inside lane 1 and on both sides of the lane 0/1 and 2/3 boundaries,
+        # a stuck-on sender at 47 beside lane 3, and senders at the engine's edges
+        entries = row_of({0: make_entry(DEAD), 15: make_entry(DEAD), 16: make_entry(STUCK),
+                          20: make_entry(DEAD), 47: make_entry(STUCK), 48: make_entry(WEAK, 3, 60),
+                          63: make_entry(DEAD), 30: make_entry(WEAK, -4, 200)})
+        shares = [(7 * k) % 60 + 3 for k in range(64)]
+        residuals = [(11 * k) % 200 - 100 for k in range(64)]
+        return entries, shares, residuals
+
+    def test_row_refuses_every_share(self):
+        entries, shares, residuals = self.row_with_senders()
+        for reach in REACHES:
+            for eco1 in (False, True):
+                for first, last in ((True, False), (False, False), (False, True)):
+                    with self.subTest(reach=reach, eco1=eco1, first=first, last=last):
+                        plain = expose(shares, residuals, entries, first, last, reach, eco1)
+                        refused = expose(shares, residuals, entries, first, last, reach, eco1, refuse=True)
+                        # senders spill as before, and what leaves the engine is the same
+                        self.assertEqual([item["V_sent"] for item in refused.detail],
+                                         [item["V_sent"] for item in plain.detail])
+                        self.assertEqual(refused.edge_loss, plain.edge_loss)
+                        self.assertTrue(all(item["S_in"] == 0 for item in refused.detail))
+                        # every share addressed to a position inside the engine is refused
+                        inbound = 0
+                        for k, item in enumerate(refused.detail):
+                            pieces, _ = model.spill_shares(item["V"], reach)
+                            for distance, piece in enumerate(pieces, start=1):
+                                inbound += piece * ((k - distance >= 0) + (k + distance < 64))
+                        self.assertEqual(refused.refused, inbound)
+                        self.assertNotEqual(refused.refused, 0)
+                        # each pixel is what it would be with no share addressed to it
+                        for k, item in enumerate(refused.detail):
+                            state = model.entry_fields(entries[k])[0]
+                            own = item["V_sent"] if state == GOOD else min(item["V_sent"], 0)
+                            self.assertEqual(item["C1"], item["D0"] - own)
+                            self.assertEqual(refused.ontimes[k], model.ontime(entries[k], item["C1"]))
+                        start = sum(shares) + (0 if first else sum(residuals))
+                        kept = 0 if last else sum(refused.residual)
+                        self.assertEqual(start, sum(refused.delivered) + kept + sum(refused.dropped)
+                                         + refused.edge_loss)
+
+    def test_refused_share_counts_in_receiving_lane(self):
+        # a dead sender at 16 (lane 1) spills into 14 and 15 (lane 0) over the bus, and into 17 and 18
+        entries = row_of({16: make_entry(DEAD)})
+        shares = [0] * 64
+        shares[16] = 60
+        plain = expose(shares, [0] * 64, entries, False, True, 2)
+        refused = expose(shares, [0] * 64, entries, False, True, 2, refuse=True)
+        for k in (14, 15, 17, 18):
+            self.assertEqual(plain.detail[k]["S_in"], 15)
+            self.assertEqual(refused.detail[k]["S_in"], 0)
+        self.assertEqual(plain.dropped, [0, 0, 0, 0])
+        self.assertEqual(refused.refused, 60)
+        self.assertEqual(refused.dropped, [30, 30, 0, 0])
+        self.assertEqual(sum(plain.delivered), 60)
+        self.assertEqual(sum(refused.delivered), 0)
+        self.assertEqual(refused.ontimes[14], 0)
+        self.assertEqual(plain.ontimes[14], 15)
+
+    def test_accept_decode(self):
+        # accept = !REFUSE_SPILL && (state != weak || w[7]) with ECO 1, !REFUSE_SPILL without
+        for state in (GOOD, DEAD, STUCK, WEAK):
+            for w in (0, 1, 90, 127, 128, 129, 200, 255):
+                for eco1 in (False, True):
+                    for refuse in (False, True):
+                        options = model.Options(eco1=eco1)
+                        expected = not refuse and (not eco1 or state != WEAK or w >= 128)
+                        self.assertEqual(model.accepts(make_entry(state, 5, w), refuse, options), expected,
+                                         (state, w, eco1, refuse))
+
+    def test_schedule(self):
+        refusal = model.Refusal(False, ((40, True), (200, False)))
+        self.assertEqual([refusal.at(cycle) for cycle in (0, 39, 40, 199, 200, 255)],
+                         [False, False, True, True, False, False])
+        self.assertFalse(refusal.final)
+        self.assertTrue(model.Refusal(True).at(255))
+        self.assertTrue(model.Refusal(False, ((255, True),)).final)
+        self.assertEqual(model.as_refusal(None), model.Refusal(False))
+        self.assertEqual(model.as_refusal(True), model.Refusal(True))
+        with self.assertRaises(ValueError):
+            model.Refusal(False, ((100, True), (50, False)))
+        with self.assertRaises(ValueError):
+            model.Refusal(False, ((256, True),))
+
+    def random_map(self, generator):
+        status = model.StatusMap(make_entry(GOOD, generator.randint(-32, 31)))
+        for _ in range(500):
+            state = generator.choice((GOOD, DEAD, STUCK, WEAK, WEAK))
+            entry = make_entry(state, generator.randint(-32, 31), generator.randint(0, 255))
+            status.write(generator.randrange(64), generator.randrange(64), entry)
+        return status
+
+    def test_balance_set_cleared_and_changed(self):
+        generator = random.Random(17)
+        status = self.random_map(generator)
+        settings = {
+            "cleared": model.Refusal(False),
+            "set": model.Refusal(True),
+            "set mid-tile": model.Refusal(False, ((37, True),)),
+            "cleared mid-tile": model.Refusal(True, ((161, False),)),
+            "toggled": model.Refusal(False, ((3, True), (90, False), (91, True), (250, False))),
+        }
+        for reach in REACHES:
+            for stagger in (1, 8):
+                for eco1, eco2 in ((False, False), (True, True)):
+                    image = [[generator.randint(0, 255) for _ in range(64)] for _ in range(64)]
+                    options = model.Options(stagger=stagger, spill_reach=reach, eco1=eco1, eco2=eco2)
+                    results = {name: model.expose_tile(image, status, options, refusal)
+                               for name, refusal in settings.items()}
+                    for name, result in results.items():
+                        with self.subTest(reach=reach, stagger=stagger, eco1=eco1, eco2=eco2, setting=name):
+                            self.assertEqual(result.input_dose,
+                                             result.delivered + sum(result.dropped) + result.edge_loss)
+                            self.assertEqual(result.clamps, 0)
+                            self.assertEqual(result.refused_rows,
+                                             sum(settings[name].at(cycle) for cycle in range(256)))
+                    cleared, refused = results["cleared"], results["set"]
+                    self.assertEqual(refused.refused_rows, 256)
+                    self.assertEqual(cleared.refused_rows, 0)
+                    self.assertNotEqual(refused.rows, cleared.rows)
+                    # a row that passes before the change is the same as with the old setting
+                    for name, before, change in (("set mid-tile", cleared, 37), ("cleared mid-tile", refused, 161)):
+                        changed = results[name]
+                        self.assertEqual(changed.rows[:change], before.rows[:change], name)
+                        self.assertNotEqual(changed.rows[change:], before.rows[change:], name)
+
+    def test_tiles_back_to_back_with_refusal(self):
+        generator = random.Random(23)
+        status = self.random_map(generator)
+        images = [[[generator.randint(0, 255) for _ in range(64)] for _ in range(64)] for _ in range(3)]
+        refusals = [model.Refusal(False, ((120, True),)), True, model.Refusal(True, ((10, False),))]
+        options = model.Options(stagger=3)
+        rows, totals = model.expose_tiles(images, status, options, refusals)
+        single = [model.expose_tile(image, status, options, refusal) for image, refusal in zip(images, refusals)]
+        self.assertEqual(rows, sum((result.rows for result in single), []))
+        self.assertEqual(totals["dropped"], [sum(parts) for parts in zip(*(result.dropped for result in single))])
+        with self.assertRaises(ValueError):
+            model.expose_tiles(images, status, options, refusals[:2])
+
+    def test_balance_check_fails_on_a_lost_share(self):
+        # the tile's balance check catches a refused share that no counter takes
+        original = model.expose_row
+
+        def losing(*args, **kwargs):
+            result = original(*args, **kwargs)
+            if result.refused:
+                result.dropped[0] -= 1
+            return result
+
+        generator = random.Random(3)
+        status = self.random_map(generator)
+        image = [[generator.randint(0, 255) for _ in range(64)] for _ in range(64)]
+        model.expose_row = losing
+        try:
+            model.expose_tile(image, status, model.Options(), False)
+            with self.assertRaises(AssertionError):
+                model.expose_tile(image, status, model.Options(), model.Refusal(False, ((128, True),)))
+        finally:
+            model.expose_row = original
 
 
 class RasterInputTest(unittest.TestCase):

@@ -34,6 +34,8 @@ module dce_tb;
 
   // LIMITS
   localparam int IMAGE_LIMIT = 4;
+  localparam int SLOT_LIMIT = 8;            // the case's images, then its spill acceptance windows
+  localparam int NO_CHANGE = 256;           // a spill acceptance window's change row: none
   localparam int WINDOW_ROWS = 256;
   localparam int TILE_BEATS = 256;
   localparam int RESPONSE_CYCLES = 100;     // ring cycles from the last request byte
@@ -56,6 +58,16 @@ module dce_tb;
   localparam int ENABLED_FIRST_OFFSET = -25;  // the sweeps of status commands with ENABLE set
   localparam int ENABLED_OFFSETS = 50;
   localparam int ENABLE_SETTLE = 20;        // core cycles from the CTRL response to a quiet input
+  // SPILL ACCEPTANCE TIMING
+  // A CTRL write whose access is executed REFUSE_ROW_OFFSET + r core cycles after the start
+  // of a window (both in the sense of ACCESS_ALIGN above) takes effect from the window's
+  // row r on: the window starts 2 cycles after its last beat is taken, X presents row r
+  // 5 + r cycles after the start, and the top's share stage takes the register's value in
+  // that cycle (the interface specification, Latencies). The number was measured on the
+  // RTL with the cases' windows, whose rows tell a change one row later or up to three rows
+  // earlier apart in lane 0: the runs with such a change pass with 5 and fail with 3, 4, 6
+  // and 7. Every row is compared with the model.
+  localparam int REFUSE_ROW_OFFSET = 5;
 
   // PORTS
   logic core_clk;
@@ -101,7 +113,7 @@ module dce_tb;
   // CASE DATA
   logic [31:0] setup_words [0:511];
   logic [127:0] raster_words [0:IMAGE_LIMIT*TILE_BEATS-1];
-  logic [511:0] blank_words [0:IMAGE_LIMIT*WINDOW_ROWS-1];
+  logic [511:0] blank_words [0:SLOT_LIMIT*WINDOW_ROWS-1];
   logic [63:0] script_words [0:63];
 
   string test_name;
@@ -113,8 +125,15 @@ module dce_tb;
   int probe_position;
   logic [15:0] probe_original;
   logic [15:0] probe_replacement;
-  int image_edge_loss [IMAGE_LIMIT];
-  int image_dropped [IMAGE_LIMIT][4];
+  // A slot is a window that the case gives: its images first (slot = image), then its spill
+  // acceptance windows, each an image with a CTRL.REFUSE_SPILL setting.
+  int slot_image [SLOT_LIMIT];
+  int slot_edge_loss [SLOT_LIMIT];
+  int slot_dropped [SLOT_LIMIT][4];
+  int refusal_count;                        // spill acceptance windows
+  bit refusal_initial [SLOT_LIMIT];         // REFUSE_SPILL at the window's first row
+  int refusal_row [SLOT_LIMIT];             // the row from which it takes refusal_value, or NO_CHANGE
+  bit refusal_value [SLOT_LIMIT];
 
   // BENCH STATE
   longint core_cycle;
@@ -196,6 +215,7 @@ module dce_tb;
   bit core_reset_active;                    // the bench holds core_rst_n low
   bit ring_reset_active;
   bit enable_set;                           // the bench last wrote ENABLE as 1
+  bit refuse_set;                           // the bench last wrote REFUSE_SPILL as 1
   bit ready_quiet;                          // raster_ready must be low
   bit enable_forbid;                        // no window may start
   longint enable_off_cycle;
@@ -219,6 +239,7 @@ module dce_tb;
   bit tile_exposed;
   int next_tag;
   int next_image;
+  int source_slot;                          // the slot of every tile, or -1 for the images in turn
   int junk_left;                            // beats to send that start no tile
   int hold_beat;                            // the source offers no beat of this index until it is -1
   bit offer_junk;
@@ -250,13 +271,13 @@ module dce_tb;
       if (tiles_left == 0) return;
       if (tiles_left > 0) tiles_left = tiles_left - 1;
       tile_tag = next_tag;
-      tile_image = next_image;
+      tile_image = source_slot >= 0 ? source_slot : next_image;
       tile_beat = 0;
       tile_end = TILE_BEATS;
       tile_skip = TILE_BEATS;
       tile_exposed = 1'b1;
       next_tag = (next_tag + 1) % 256;
-      next_image = (next_image + 1) % image_count;
+      if (source_slot < 0) next_image = (next_image + 1) % image_count;
     end
     if (tile_beat == tile_skip) tile_beat = tile_beat + 1;
     tile_loaded = 1'b1;
@@ -301,7 +322,7 @@ module dce_tb;
                  && next_random(100) >= source_gap) begin
       offer_junk = 1'b0;
       raster_valid <= 1'b1;
-      raster_data <= raster_words[tile_image * TILE_BEATS + tile_beat];
+      raster_data <= raster_words[slot_image[tile_image] * TILE_BEATS + tile_beat];
       raster_tile <= 8'(tile_tag);
       raster_row <= 6'(tile_beat / 4);
     end else if (!tile_loaded && junk_left > 0 && !core_reset_active) begin
@@ -338,6 +359,7 @@ module dce_tb;
   realtime first_row_time;
   realtime last_row_time;
   longint window_start_cycle;
+  realtime window_start_time;
   int expected_edge_loss;
   int expected_dropped [4];
   int current_stagger;                      // S held by the engine, for messages
@@ -349,6 +371,10 @@ module dce_tb;
     round_index = row / 8;
     pass_index = 3 - (row % 8) / 2;
     pair = ((round_index - pass_index * current_stagger) % 32 + 32) % 32;
+    if (image >= image_count) begin
+      return $sformatf("spill acceptance window %0d (image %0d) window cycle %0d (pass %0d, row u %0d)", image - image_count,
+                       slot_image[image], row, pass_index, 2 * pair + row % 2);
+    end
     return $sformatf("image %0d window cycle %0d (pass %0d, row u %0d)", image, row, pass_index, 2 * pair + row % 2);
   endfunction
 
@@ -364,6 +390,7 @@ module dce_tb;
           window_row = 0;
           windows_started = windows_started + 1;
           window_start_cycle = core_cycle;
+          window_start_time = core_edge_time;
         end
         check_row();
       end else begin
@@ -416,8 +443,8 @@ module dce_tb;
       previous_end = core_cycle;
       window_open = 1'b0;
       windows_done = windows_done + 1;
-      expected_edge_loss = expected_edge_loss + image_edge_loss[window_image];
-      for (int lane = 0; lane < 4; lane++) expected_dropped[lane] = expected_dropped[lane] + image_dropped[window_image][lane];
+      expected_edge_loss = expected_edge_loss + slot_edge_loss[window_image];
+      for (int lane = 0; lane < 4; lane++) expected_dropped[lane] = expected_dropped[lane] + slot_dropped[window_image][lane];
     end
   endtask
 
@@ -607,6 +634,7 @@ module dce_tb;
     if (error) fail($sformatf("write of %02h to register %02h carried the error flag", data, address));
     if (address == REG_CTRL) begin
       enable_set = data[0];
+      refuse_set = data[1];
       if (!data[0]) begin
         enable_forbid = 1'b1;
         enable_off_cycle = core_cycle;
@@ -747,6 +775,7 @@ module dce_tb;
     core_rst_n = 1'b1;
     core_reset_active = 1'b0;
     enable_set = 1'b0;
+    refuse_set = 1'b0;
     enable_forbid = 1'b0;
     current_stagger = 1;
     monitor_restart();
@@ -797,6 +826,16 @@ module dce_tb;
   // TRAFFIC
   task automatic start_cyclic(input int tiles, input int gap);
     source_script = 1'b0;
+    source_slot = -1;
+    tiles_left = tiles;
+    source_gap = gap;
+    source_run = 1'b1;
+  endtask
+
+  // Tiles of one slot
+  task automatic start_slot(input int slot, input int tiles, input int gap);
+    source_script = 1'b0;
+    source_slot = slot;
     tiles_left = tiles;
     source_gap = gap;
     source_run = 1'b1;
@@ -840,8 +879,114 @@ module dce_tb;
     end
   endtask
 
+  // SPILL ACCEPTANCE CONTROL
+  // The case's spill acceptance windows, in order, each from one tile of its slot. A window
+  // whose setting starts other than the register holds takes a CTRL write between the
+  // windows; a window with a change takes a CTRL write that lands at the named row. The tile
+  // of such a window is held at its last beat, which is released at the core cycle that
+  // starts the window where the write lands (the status sweep's alignment, REQUEST_RING_EDGE
+  // and ACCESS_ALIGN, with REFUSE_ROW_OFFSET). Every row is compared with the model, and the
+  // counters after the last window.
+  task automatic find_refused_slot(output int slot);
+    for (int window = 0; window < refusal_count; window++) begin
+      if (refusal_initial[window] && refusal_row[window] == NO_CHANGE) begin
+        slot = image_count + window;
+        return;
+      end
+    end
+    fail($sformatf("case %s has no window refused throughout", case_name));
+  endtask
+
+  // Writes CTRL (ENABLE set, REFUSE_SPILL as given) so that the access is executed
+  // REFUSE_ROW_OFFSET + row core cycles after the start of the held tile's window, and
+  // releases the held beat for that. The frame leaves at the first ring edge for which the
+  // release still lies ahead and the window starts after the one before it ends.
+  task automatic refusal_write_at(input bit refuse, input int row);
+    realtime period;
+    realtime now_time;
+    realtime previous_end_time;
+    realtime drive_edge;
+    realtime request_edge;
+    realtime core_edge;
+    realtime release_time;
+    realtime start_time;
+    int offset;
+    int started;
+    logic [7:0] unused;
+    bit error;
+    period = (core_low_ps + core_high_ps) / 1000.0;
+    offset = -(row + REFUSE_ROW_OFFSET);
+    while (image_queue.size() != 0) @(posedge core_clk);
+    @(posedge ring_clk);
+    #0.5;
+    now_time = $realtime;
+    previous_end_time = window_open ? window_start_time + period * (WINDOW_ROWS - 1) : 0.0;
+    for (int edge_index = 1; ; edge_index++) begin
+      drive_edge = ring_edge_time + 10.0 * edge_index;
+      request_edge = drive_edge + REQUEST_RING_EDGE * 10.0;
+      core_edge = core_edge_time + period * (1.0 + $floor((request_edge - core_edge_time) / period));
+      release_time = core_edge + period * (offset + ACCESS_ALIGN) + 0.1;
+      // the first row follows the release by the beat's offer, its take and START_LATENCY
+      start_time = release_time - 0.1 + period * (2 + START_LATENCY);
+      if (core_edge - request_edge > 0.02 && core_edge - request_edge < period - 0.02 && release_time > now_time + 0.2
+          && drive_edge - 2.0 > now_time && start_time > previous_end_time + 3.0 * period) break;
+      if (edge_index > 100) fail("no ring edge for a CTRL write at a window row");
+    end
+    started = windows_started;
+    fork
+      begin
+        #(release_time - $realtime);
+        hold_beat = -1;
+      end
+      begin
+        #(drive_edge - 2.0 - $realtime);
+        ring_access(1'b1, REG_CTRL, {6'd0, refuse, 1'b1}, unused, error);
+      end
+    join
+    if (error) fail("a CTRL write in mid-traffic carried the error flag");
+    enable_set = 1'b1;
+    refuse_set = refuse;
+    for (int count = 0; windows_started == started; count++) begin
+      if (count > 4000) fail($sformatf("the window of a CTRL write at row %0d did not start", row));
+      @(posedge core_clk);
+    end
+    if (window_start_time < start_time - 0.5 * period || window_start_time > start_time + 0.5 * period) begin
+      fail($sformatf("the window of a CTRL write at row %0d started at %0.3f ns, planned %0.3f ns", row, window_start_time, start_time));
+    end
+  endtask
+
+  task automatic refusal_windows(input int gap);
+    int slot;
+    bit held;
+    for (int window = 0; window < refusal_count; window++) begin
+      slot = image_count + window;
+      while (tile_loaded || tiles_left != 0) @(posedge core_clk);
+      held = refusal_initial[window] != refuse_set || refusal_row[window] != NO_CHANGE;
+      if (held) hold_beat = TILE_BEATS - 1;
+      start_slot(slot, 1, gap);
+      if (!held) continue;
+      while (!(tile_loaded && tile_beat == TILE_BEATS - 1 && !raster_valid)) @(posedge core_clk);
+      if (refusal_initial[window] != refuse_set) begin
+        // every row before has passed the share stages, and none of this window has
+        while (image_queue.size() != 0 || window_open) @(posedge core_clk);
+        reg_write(REG_CTRL, {6'd0, refusal_initial[window], 1'b1});
+      end
+      if (refusal_row[window] == NO_CHANGE) begin
+        hold_beat = -1;
+      end else begin
+        source_gap = 0;
+        refusal_write_at(refusal_value[window], refusal_row[window]);
+      end
+      while (tile_loaded) @(posedge core_clk);
+      source_gap = gap;
+    end
+    wait_exposed(4000 * refusal_count + 2000);
+    if (refuse_set) reg_write(REG_CTRL, 8'h01);
+  endtask
+
   // RUN: WORKLOAD, STAGGER AND STALLS
   task automatic run_traffic(input int tiles, input int gap, input bit figure, input bit shadow_check = 1'b0);
+    int windows;
     start_up();
     start_cyclic(tiles, gap);
     reg_write(REG_CTRL, 8'h01);
@@ -855,6 +1000,17 @@ module dce_tb;
       start_cyclic(2, gap);
       wait_exposed(6000);
       check_counters(0, 8'h00, 1'b0);
+      check_counters(0, 8'h00);
+    end
+
+    // SPILL ACCEPTANCE IN MID-TRAFFIC
+    // Not in the figure's run, whose rows must follow each other without a gap.
+    if (!figure && refusal_count > 0) begin
+      windows = windows_done;
+      refusal_windows(gap);
+      if (windows_done != windows + refusal_count) fail($sformatf("%0d spill acceptance windows exposed, expected %0d",
+                                                                  windows_done - windows, refusal_count));
+      reg_expect(REG_CTRL, 8'h01, " (CTRL after the spill acceptance windows)");
       check_counters(0, 8'h00);
     end
 
@@ -939,6 +1095,20 @@ module dce_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CTRL, 8'h00);
     reg_expect(REG_ERROR, 8'h00);
+
+    // CTRL: ENABLE [0] and REFUSE_SPILL [1], read back alone and together; no other bit is kept
+    reg_write(REG_CTRL, 8'h02);
+    reg_expect(REG_CTRL, 8'h02, " (REFUSE_SPILL alone)");
+    reg_write(REG_CTRL, 8'hFE);
+    reg_expect(REG_CTRL, 8'h02, " (CTRL keeps 2 bits)");
+    reg_write(REG_CTRL, 8'h03);
+    reg_expect(REG_CTRL, 8'h03, " (ENABLE and REFUSE_SPILL)");
+    reg_write(REG_CTRL, 8'h01);
+    reg_expect(REG_CTRL, 8'h01, " (ENABLE alone)");
+    reg_write(REG_CTRL, 8'hFD);
+    reg_expect(REG_CTRL, 8'h01, " (CTRL keeps 2 bits)");
+    reg_write(REG_CTRL, 8'hFC);
+    reg_expect(REG_CTRL, 8'h00, " (CTRL keeps 2 bits)");
     reg_write(REG_STAGGER, 8'h05);
     reg_expect(REG_STAGGER, 8'h05);
     reg_write(REG_STAGGER, 8'hFF);
@@ -1229,10 +1399,20 @@ module dce_tb;
   // core reset), while X reads the corner turn and the next tile is written. The engine
   // is then idle: STATE reads IDLE in the first access, STAGGER and a status read are
   // taken, a status read is refused once ENABLE is set, and the next tiles, from tile
-  // parity 0, are compared with the model.
-  task automatic reset_in_window(input int row);
-    start_cyclic(-1, 0);
-    if (!enable_set) reg_write(REG_CTRL, 8'h01);
+  // parity 0, are compared with the model. With refused set, the traffic before the reset
+  // runs with REFUSE_SPILL set (the case's window refused throughout, compared with the
+  // model); the reset clears the bit, so CTRL reads 0 and the tiles after it accept shares.
+  task automatic reset_in_window(input int row, input bit refused = 1'b0);
+    int slot;
+    if (refused) begin
+      find_refused_slot(slot);
+      wait_exposed(4000);
+      reg_write(REG_CTRL, 8'h03);
+      start_slot(slot, -1, 0);
+    end else begin
+      start_cyclic(-1, 0);
+      if (!enable_set) reg_write(REG_CTRL, 8'h01);
+    end
     while (!(window_open && windows_done % 2 == 1 && window_row >= row)) @(posedge core_clk);
     stop_source();
     core_reset_pulse(CORE_RESET_CYCLES);
@@ -1335,7 +1515,7 @@ module dce_tb;
     check_counters(0, 8'h00);
 
     // CORE RESET IN A WINDOW
-    reset_in_window(40);
+    reset_in_window(40, 1'b1);
     reset_in_window(253);
   endtask
 
@@ -1348,9 +1528,13 @@ module dce_tb;
     bit received;
     logic [31:0] frame;
     int windows_before;
+    int slot;
+    // The traffic runs with REFUSE_SPILL set throughout (the case's window refused
+    // throughout, compared with the model): the ring reset leaves CTRL as it is.
     start_up();
-    start_cyclic(-1, 0);
-    reg_write(REG_CTRL, 8'h01);
+    find_refused_slot(slot);
+    start_slot(slot, -1, 0);
+    reg_write(REG_CTRL, 8'h03);
     wait_window_row(10, 4000);
     windows_before = windows_done;
     for (int index = 0; index < sweep_count; index++) begin
@@ -1379,6 +1563,7 @@ module dce_tb;
       join
       send_immediate = 1'b1;
       reg_expect(REG_ID, ID_VALUE, " (first access after a ring reset)");
+      reg_expect(REG_CTRL, 8'h03, " (CTRL after a ring reset)");
       reg_read(REG_STATUS_LO, data);
       if (responded && data !== new_value) fail($sformatf("STATUS_LO reads %02h after a completed write of %02h", data, new_value));
       if (data !== old_value && data !== new_value) fail($sformatf("STATUS_LO reads %02h after a ring reset, expected %02h or %02h", data, old_value, new_value));
@@ -1390,10 +1575,14 @@ module dce_tb;
   endtask
 
   // RUN: BOTH RESETS
+  // Rounds 0 and 2 meet traffic with REFUSE_SPILL set (the case's window refused
+  // throughout); after every reset CTRL reads 0 and the tiles accept shares again.
   task automatic run_resets();
+    int slot;
     start_up();
-    start_cyclic(-1, 0);
-    reg_write(REG_CTRL, 8'h01);
+    find_refused_slot(slot);
+    start_slot(slot, -1, 0);
+    reg_write(REG_CTRL, 8'h03);
     for (int round_index = 0; round_index < 3; round_index++) begin
       wait_window_row(30 + 70 * round_index, 4000);
       frame_started = 1'b0;
@@ -1407,6 +1596,8 @@ module dce_tb;
         begin
           wait (frame_started);
           repeat (2 + 4 * round_index) @(posedge ring_clk);
+          // the tile that the source loads after the reset is one of the next traffic's
+          source_slot = round_index == 1 ? slot : -1;
           fork
             core_reset_pulse(CORE_RESET_CYCLES);
             ring_reset_pulse(RING_RESET_CYCLES);
@@ -1421,8 +1612,13 @@ module dce_tb;
       reg_expect(REG_STATUS_LO, 8'h00, " (STATUS_LO after both resets)");
       reg_expect(REG_STATE, STATE_IDLE, " (STATE after both resets)");
       configure();
-      start_cyclic(round_index == 2 ? 4 : -1, 0);
-      reg_write(REG_CTRL, 8'h01);
+      if (round_index == 1) begin
+        start_slot(slot, -1, 0);
+        reg_write(REG_CTRL, 8'h03);
+      end else begin
+        start_cyclic(round_index == 2 ? 4 : -1, 0);
+        reg_write(REG_CTRL, 8'h01);
+      end
     end
     wait_exposed(6000);
     if (windows_done < 4) fail($sformatf("%0d windows after both resets, expected at least 4", windows_done));
@@ -1474,8 +1670,30 @@ module dce_tb;
     if (image_count < 1 || image_count > IMAGE_LIMIT || command_count < 1 || command_count > 400) fail("case files unreadable");
     base = 8 + command_count;
     for (int image = 0; image < image_count; image++) begin
-      image_edge_loss[image] = int'(setup_words[base + 8 * image]);
-      for (int lane = 0; lane < 4; lane++) image_dropped[image][lane] = int'(setup_words[base + 8 * image + 1 + lane]);
+      slot_image[image] = image;
+      slot_edge_loss[image] = int'(setup_words[base + 8 * image]);
+      for (int lane = 0; lane < 4; lane++) slot_dropped[image][lane] = int'(setup_words[base + 8 * image + 1 + lane]);
+    end
+
+    // SPILL ACCEPTANCE WINDOWS
+    base = base + 8 * image_count;
+    refusal_count = int'(setup_words[base]);
+    if (setup_words[base] === 'x || refusal_count < 0 || image_count + refusal_count > SLOT_LIMIT) fail("case files unreadable");
+    for (int window = 0; window < refusal_count; window++) begin
+      int slot;
+      int word;
+      slot = image_count + window;
+      word = base + 1 + 12 * window;
+      slot_image[slot] = int'(setup_words[word]);
+      refusal_initial[window] = setup_words[word + 1][0];
+      refusal_row[window] = int'(setup_words[word + 2]);
+      refusal_value[window] = setup_words[word + 3][0];
+      slot_edge_loss[slot] = int'(setup_words[word + 4]);
+      for (int lane = 0; lane < 4; lane++) slot_dropped[slot][lane] = int'(setup_words[word + 5 + lane]);
+      if (slot_image[slot] < 0 || slot_image[slot] >= image_count || refusal_row[window] < 0 || refusal_row[window] > NO_CHANGE
+          || setup_words[word + 11] === 'x) begin
+        fail("case files unreadable");
+      end
     end
     build_status_map();
   endtask
@@ -1499,6 +1717,7 @@ module dce_tb;
     core_reset_active = 1'b1;
     ring_reset_active = 1'b1;
     enable_set = 1'b0;
+    refuse_set = 1'b0;
     ready_quiet = 1'b0;
     enable_forbid = 1'b0;
     enable_off_cycle = 0;
@@ -1520,6 +1739,7 @@ module dce_tb;
     tile_exposed = 1'b0;
     next_tag = 0;
     next_image = 0;
+    source_slot = -1;
     junk_left = 0;
     hold_beat = -1;
     offer_junk = 1'b0;
@@ -1545,6 +1765,7 @@ module dce_tb;
     first_row_time = 0;
     last_row_time = 0;
     window_start_cycle = 0;
+    window_start_time = 0;
     expected_edge_loss = 0;
     for (int lane = 0; lane < 4; lane++) expected_dropped[lane] = 0;
     shadow_edge_loss = 0;

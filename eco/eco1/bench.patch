@@ -1,6 +1,6 @@
 --- a/tb/dce_tb.sv
 +++ b/tb/dce_tb.sv
-@@ -106,6 +106,7 @@
+@@ -118,6 +118,7 @@
  
    string test_name;
    string case_name;
@@ -8,7 +8,7 @@
    int seed;
    int stagger;                              // S of the case
    int image_count;
-@@ -1458,10 +1459,10 @@
+@@ -1654,10 +1655,10 @@
    // CASE LOADING
    task automatic load_case();
      int base;
@@ -23,7 +23,7 @@
      if (int'(setup_words[0]) != SPILL_REACH) begin
        fail($sformatf("case %s was generated for SPILL_REACH %0d, the design has %0d", case_name, setup_words[0], SPILL_REACH));
      end
-@@ -1589,6 +1590,9 @@
+@@ -1810,6 +1811,9 @@
        "dense": case_name = "dense";
        default: case_name = "mixed";
      endcase
@@ -35,39 +35,75 @@
  
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -104,12 +104,27 @@
+@@ -104,15 +104,63 @@
  
  
  def trim_map():
 -    """Every trim at every position: row b takes trim b - 32. The beamlets are
 -    weak with a small fraction, so residuals saturate, every pixel spills into
 -    its neighbours, and most commands pass Cmax, which the on-time then shows."""
-+    """Trims at every position, for the ECO revision. In the base every row is
-+    weak with a small fraction, but with ECO 1 such a pixel refuses every
-+    share, no residual builds up from shares, and no command passes Cmax. Here
-+    rows 0 to 15 stay weak with a small fraction (trims -32 to -17), and spill
-+    from residuals held at 127; rows 16 to 47 are dead, accept the shares and
-+    build residuals of up to 127; rows 48 to 63 are weak with w = 128, the
-+    smallest that accepts, and take trims -8 to 7. A pixel row meets the three
-+    blocks in its passes (b = u + 16p), and the model gives commands above
-+    Cmax at trims of 5 and below at 63 of the 64 positions (none at position
-+    0, which takes shares from one side only), and above Cmax(t) for each trim
-+    t from 1 to 7 at 60 to 63 positions. Trims -16 to -9 and 8 to 31 are not
-+    taken by a driving beamlet in this case."""
++    """Every trim on driving beamlets, for the ECO revision. In the base every
++    row is weak with a small fraction, but with ECO 1 such a pixel refuses every
++    share, so that commands pass Cmax only where D0 alone does. Here rows
++    stand in four blocks of 16 (b div 16): blocks 0 and 2 are weak with a small
++    fraction (w = 4 + b), which refuse every share and keep their residuals at
++    up to 127, and blocks 1 and 3 are weak with w = 128, the smallest fraction
++    that accepts, whose last passes spill half of D0 into neighbours that take
++    it. Every row is driving and takes one trim, TRIM_ROWS[b]. The trims 0 to
++    31 were placed one by one, the largest Cmax first (Cmax(1) for trim 0),
++    each in the free row whose pixels of lane 0 passed it at the most positions
++    in the model with every trim at 0 (at S = TRIMS_STAGGER); they all went to
++    blocks 1 and 3. The negative trims fill blocks 0 and 2 in order. check_trims
++    states what the case reaches."""
      commands = [(4, 0, 0, make_entry(GOOD, 0))]
      for b in range(64):
 -        commands.append((3, b, 0, make_entry(WEAK, b - 32, 4 + b)))
-+        if b < 16:
-+            entry = make_entry(WEAK, b - 32, 4 + b)
-+        elif b < 48:
-+            entry = make_entry(DEAD, b - 32, 4 + b)
-+        else:
-+            entry = make_entry(WEAK, b - 56, 128)
-+        commands.append((3, b, 0, entry))
++        fraction = 128 if (b // 16) % 2 else 4 + b
++        commands.append((3, b, 0, make_entry(WEAK, TRIM_ROWS[b], fraction)))
      return commands
  
  
-@@ -144,6 +159,43 @@
++TRIMS_STAGGER = 1
++TRIM_ROWS = (-32, -31, -30, -29, -28, -27, -26, -25, -24, -23, -22, -21, -20, -19, -18, -17,
++             9, 5, 8, 14, 10, 7, 19, 12, 3, 17, 6, 4, 2, 1, 11, 0,
++             -16, -15, -14, -13, -12, -11, -10, -9, -8, -7, -6, -5, -4, -3, -2, -1,
++             29, 16, 13, 22, 20, 25, 23, 24, 21, 27, 26, 28, 31, 15, 30, 18)
++
++
++def check_trims(name, images, status, options):
++    """The trims case of the revision: every trim -32 to 31 on a driving
++    beamlet, a command above Cmax for each trim 1 to 31 and above Cmax(1) for a
++    trim of 0 or below in lane 0, and one above Cmax at position 0."""
++    above = set()
++    driven = set()
++    slots = model.schedule(options.stagger)
++    for image in images:
++        for row in range(model.ROWS):
++            residuals = [0] * model.POSITIONS
++            for slot in sorted((slot for slot in slots if slot.row == row), key=lambda slot: slot.cycle):
++                shares = [model.share(image[k][row], slot.pass_index, k, options.eco2) for k in range(model.POSITIONS)]
++                entries = status.row(slot.beam_row)
++                result = model.expose_row(shares, residuals, entries, slot.first, slot.last, options)
++                if not slot.last:
++                    residuals = result.residual
++                for k in range(model.LANE_POSITIONS):
++                    state, trim, _ = model.entry_fields(entries[k])
++                    if state in (GOOD, WEAK):
++                        driven.add(trim)
++                        if result.detail[k]["C1"] > (model.cmax(trim) if trim > 0 else model.cmax(1)):
++                            above.add((k, trim))
++    missing = sorted(set(range(-32, 32)) - driven)
++    missing += [trim for trim in range(1, 32) if not any((k, trim) in above for k in range(model.LANE_POSITIONS))]
++    if missing or not any(trim <= 0 for _, trim in above) or not any(k == 0 for k, _ in above):
++        raise AssertionError(f"{name}: trims not driven or not above Cmax in lane 0: {missing}, "
++                             f"position 0: {sorted(trim for k, trim in above if k == 0)}")
++    return above
++
++
+ def dense_map():
+     """Every position has a dead, a stuck-on and a weak beamlet, each in another row.
+     The good fill and every dead and stuck-on entry carry a non-zero weak fraction,
+@@ -144,6 +192,43 @@
      return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
  
  
@@ -108,31 +144,51 @@
 +    return commands
 +
 +
- # CASES
- 
- CASES = {
-@@ -154,6 +206,11 @@
-     "dense": (5, dense_map, (heavy_image(41), random_image(42))),
+ # SPILL ACCEPTANCE WINDOWS
+ # Windows that a run exposes after the case's own, in this order, each with
+ # one of the case's images and its CTRL.REFUSE_SPILL setting (a Refusal). A
+@@ -171,11 +256,19 @@
+               ((1, set_at(230)), (0, REFUSED), (2, cleared_at(162)))),
+     "stagger1": (1, edge_map, (heavy_image(11), random_image(12)), ((1, REFUSED), (0, REFUSED))),
+     "stagger8": (8, edge_map, (heavy_image(11), random_image(12)), ((0, REFUSED),)),
+-    "trims": (3, trim_map, (heavy_image(21), random_image(22)), ()),
++    "trims": (TRIMS_STAGGER, trim_map, (heavy_image(21), random_image(22)), ()),
+     "dense": (5, dense_map, (heavy_image(41), random_image(42)),
+               ((0, set_at(59)), (1, cleared_at(193)))),
  }
  
-+# Cases of the ECOs, made only with the ECO's option
++# Cases of the ECOs, made only with the ECO's option. ECO 1's windows refuse every share
++# throughout, on top of its own refusal; its weak beamlets stand too far apart in lane 0
++# for a change within a window to show at the row (the cases above have such changes,
++# and the revision makes them again with ECO 1).
 +ECO_CASES = {
-+    "eco1": (6, eco1_map, (heavy_image(51), random_image(52))),
++    "eco1": (6, eco1_map, (heavy_image(51), random_image(52)), ((1, REFUSED), (0, REFUSED))),
 +}
 +
  
  def hex_line(value, digits):
      return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n"
-@@ -186,7 +243,7 @@
+@@ -270,7 +363,7 @@
  
  
  def build_case(name, options, files, report):
--    stagger, map_of, images = CASES[name]
-+    stagger, map_of, images = CASES[name] if name in CASES else ECO_CASES[name]
+-    stagger, map_of, images, windows = CASES[name]
++    stagger, map_of, images, windows = CASES[name] if name in CASES else ECO_CASES[name]
      options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
                              eco1=options.eco1, eco2=options.eco2)
      commands = order_writes(map_of())
-@@ -273,7 +330,8 @@
+@@ -280,6 +373,10 @@
+     commands += readbacks(status, commands)
+     results = [model.expose_tile(image, status, options) for image in images]
+     check_refusals(name, images, status, options, windows)
++    if name == "trims":
++        above = check_trims(name, images, status, options)
++        report.append(f"{name}: commands above Cmax at {len(above)} pairs of position and trim in lane 0, at position 0 "
++                      f"for trims {sorted(trim for k, trim in above if k == 0)}")
+     refused = [model.expose_tile(images[image], status, options, refusal) for image, refusal in windows]
+ 
+     probe = probe_position(results)
+@@ -370,7 +467,8 @@
  def generate(options):
      files = {}
      report = []

@@ -1,10 +1,9 @@
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -188,8 +188,37 @@
-     "dense": (5, dense_map, (heavy_image(41), random_image(42))),
+@@ -261,11 +261,39 @@
+               ((0, set_at(59)), (1, cleared_at(193)))),
  }
  
-+
 +def eco2_image():
 +    """ECO 2: every remainder 0 to 3 at positions of every k mod 4. Pixel (u, k)
 +    takes remainder (u + k // 4) mod 4, so each position sees each remainder 16
@@ -32,18 +31,21 @@
 +                    raise AssertionError(f"{name}: pixel ({u}, {k}) takes {delivered[k][u]} of dose {image[k][u]}")
 +
 +
- # Cases of the ECOs, made only with the ECO's option
+ # Cases of the ECOs, made only with the ECO's option. ECO 1's windows refuse every share
+ # throughout, on top of its own refusal; its weak beamlets stand too far apart in lane 0
+ # for a change within a window to show at the row (the cases above have such changes,
+ # and the revision makes them again with ECO 1).
  ECO_CASES = {
-+    "eco2": (7, eco2_map, (eco2_image(), random_image(62))),
-     "eco1": (6, eco1_map, (heavy_image(51), random_image(52))),
++    "eco2": (7, eco2_map, (eco2_image(), random_image(62)), ()),
+     "eco1": (6, eco1_map, (heavy_image(51), random_image(52)), ((1, REFUSED), (0, REFUSED))),
  }
  
-@@ -234,6 +263,8 @@
+@@ -372,6 +400,8 @@
          status.apply(command, b, k, entry)
      commands += readbacks(status, commands)
      results = [model.expose_tile(image, status, options) for image in images]
 +    if name == "eco2":
 +        check_pixel_balance(name, images, results)
- 
-     probe = probe_position(results)
-     original = status.entries[63][probe]
+     check_refusals(name, images, status, options, windows)
+     if name == "trims":
+         above = check_trims(name, images, status, options)

@@ -144,14 +144,36 @@ def readbacks(status, commands):
     return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
 
 
+# SPILL ACCEPTANCE WINDOWS
+# Windows that a run exposes after the case's own, in this order, each with
+# one of the case's images and its CTRL.REFUSE_SPILL setting (a Refusal). A
+# window holds at most one change, and the bench writes CTRL so that the
+# change takes effect at the named window row (window cycle). Where a window
+# starts with another setting than the one before it left, the bench writes it
+# between the two windows, and it clears the bit after the last window.
+
+def set_at(row):
+    return model.Refusal(False, ((row, True),))
+
+
+def cleared_at(row):
+    return model.Refusal(True, ((row, False),))
+
+
+REFUSED = model.Refusal(True)
+
+
 # CASES
+# name: (S, status map, images, spill acceptance windows)
 
 CASES = {
-    "mixed": (4, mixed_map, (heavy_image(1), random_image(2), gradient_image(3))),
-    "stagger1": (1, edge_map, (heavy_image(11), random_image(12))),
-    "stagger8": (8, edge_map, (heavy_image(11), random_image(12))),
-    "trims": (3, trim_map, (heavy_image(21), random_image(22))),
-    "dense": (5, dense_map, (heavy_image(41), random_image(42))),
+    "mixed": (4, mixed_map, (heavy_image(1), random_image(2), gradient_image(3)),
+              ((1, set_at(230)), (0, REFUSED), (2, cleared_at(162)))),
+    "stagger1": (1, edge_map, (heavy_image(11), random_image(12)), ((1, REFUSED), (0, REFUSED))),
+    "stagger8": (8, edge_map, (heavy_image(11), random_image(12)), ((0, REFUSED),)),
+    "trims": (3, trim_map, (heavy_image(21), random_image(22)), ()),
+    "dense": (5, dense_map, (heavy_image(41), random_image(42)),
+              ((0, set_at(59)), (1, cleared_at(193)))),
 }
 
 
@@ -185,8 +207,70 @@ def probe_position(results):
     raise RuntimeError("no probe position")
 
 
+# SPILL ACCEPTANCE CHECKS
+# Each case's windows must tell the faults of the acceptance control apart
+# from the right function in lane 0 alone (its sixteen positions' on-times and
+# its dropped-dose counter), since the lane's faults are judged in one lane
+# instance. A case that cannot is an error of the generator.
+NO_CHANGE = 256
+
+
+def lane0_view(result):
+    return [ontimes[:16] for _, _, ontimes in result.rows], result.dropped[0]
+
+
+def in_lane0(position):
+    return position < model.LANE_POSITIONS
+
+
+def slot_gate_open(sender, target, entry, refuse, options):
+    """Lane 0's bus slot accepted whatever the row's setting."""
+    if in_lane0(target) and not in_lane0(sender):
+        return model.accepts(entry, False, options)
+    return model.accepts(entry, refuse, options)
+
+
+def own_gate_open(sender, target, entry, refuse, options):
+    """Lane 0's own shares accepted whatever the row's setting."""
+    if in_lane0(target) and in_lane0(sender):
+        return model.accepts(entry, False, options)
+    return model.accepts(entry, refuse, options)
+
+
+def gates_shut(sender, target, entry, refuse, options):
+    """Lane 0 refuses every share."""
+    return not in_lane0(target) and model.accepts(entry, refuse, options)
+
+
+def check_refusals(name, images, status, options, windows):
+    """One change a window at most; each change is told apart from one a row
+    later and one to three rows earlier (a stage more or fewer in the path of
+    the setting), and the case's windows together tell apart lane 0's bus slot
+    accepted, its own shares accepted, and every share refused."""
+    for number, (image, refusal) in enumerate(windows):
+        if len(refusal.changes) > 1:
+            raise ValueError(f"{name}: window {number} has more than one change")
+    told = {"slot gate open": False, "own gate open": False, "gates shut": False}
+    faults = {"slot gate open": slot_gate_open, "own gate open": own_gate_open, "gates shut": gates_shut}
+    plain = [(image, model.Refusal(False)) for image in range(len(images))]
+    for number, (image, refusal) in enumerate(plain + list(windows)):
+        right = lane0_view(model.expose_tile(images[image], status, options, refusal))
+        for fault, rule in faults.items():
+            if not told[fault] and lane0_view(model.expose_tile(images[image], status, options, refusal, rule)) != right:
+                told[fault] = True
+        for row, value in refusal.changes:
+            for shift in (-3, -2, -1, 1):
+                moved = model.Refusal(refusal.initial, ((row + shift, value),))
+                if lane0_view(model.expose_tile(images[image], status, options, moved)) == right:
+                    raise AssertionError(f"{name}: window {number - len(plain)} shows a change at row {row + shift} in lane 0 "
+                                         f"as one at row {row}")
+    if windows and not all(told.values()):
+        raise AssertionError(f"{name}: lane 0 does not tell apart: "
+                             + ", ".join(fault for fault, seen in told.items() if not seen))
+
+
 def build_case(name, options, files, report):
-    stagger, map_of, images = CASES[name]
+    stagger, map_of, images, windows = CASES[name]
     options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
                             eco1=options.eco1, eco2=options.eco2)
     commands = order_writes(map_of())
@@ -195,6 +279,8 @@ def build_case(name, options, files, report):
         status.apply(command, b, k, entry)
     commands += readbacks(status, commands)
     results = [model.expose_tile(image, status, options) for image in images]
+    check_refusals(name, images, status, options, windows)
+    refused = [model.expose_tile(images[image], status, options, refusal) for image, refusal in windows]
 
     probe = probe_position(results)
     original = status.entries[63][probe]
@@ -210,6 +296,14 @@ def build_case(name, options, files, report):
     for result in results:
         values = [result.edge_loss] + result.dropped + [result.clamps, result.input_dose, result.delivered]
         lines += [hex_line(model.wrap32(value), 8) for value in values]
+    lines.append("// spill acceptance windows: count; per window: image, REFUSE_SPILL at the first row,\n")
+    lines.append("// the window row of the change (256: none), the value from it, then as per image\n")
+    lines.append(hex_line(len(windows), 8))
+    for (image, refusal), result in zip(windows, refused):
+        row, value = refusal.changes[0] if refusal.changes else (NO_CHANGE, refusal.initial)
+        values = [image, int(refusal.initial), row, int(value), result.edge_loss] + result.dropped
+        values += [result.clamps, result.input_dose, result.delivered]
+        lines += [hex_line(model.wrap32(value), 8) for value in values]
     files[f"{name}_setup.hex"] = "".join(lines)
 
     raster = [HEADER]
@@ -218,13 +312,16 @@ def build_case(name, options, files, report):
     files[f"{name}_raster.hex"] = "".join(raster)
 
     blank = [HEADER]
-    for result in results:
+    for result in results + refused:
         blank += [hex_line(blank_word(ontimes), 128) for _, _, ontimes in result.rows]
     files[f"{name}_blank.hex"] = "".join(blank)
 
     for number, result in enumerate(results):
         report.append(f"{name} image {number}: edge loss {result.edge_loss}, dropped {result.dropped}, "
                       f"events {result.events}")
+    for number, ((image, refusal), result) in enumerate(zip(windows, refused)):
+        report.append(f"{name} window {number} (image {image}, {refusal}): {result.refused_rows} rows refused, "
+                      f"{result.refused} dose refused, edge loss {result.edge_loss}, dropped {result.dropped}")
     return images
 
 
