@@ -252,14 +252,16 @@ netlist edits were not reviewed.
        freeze section also names only the lane, while the top's RTL changes
        too.
      - high
-     - Revision 2 becomes the frozen base only with the written acceptance of
-       the owner of the hand-off requirements, recorded in the specification
-       (RTL freeze), and with the base and ECO revisions of the lane and the
-       top built and signed off again from it (X is unchanged). Until then
-       sign-off's pending row for ECO 1's cells stays, and the README says
-       which base ECO 1 is counted against. The RTL freeze section names the
-       top's changes as well.
-     - open
+     - Revision 2 is the frozen base of release 2.0, and the specification's
+       RTL freeze section gives the reason for the change (run 9's record and
+       the pending row on ECO 1's cells), names the top's changes, and says
+       that ECO 1 counts against revision 2 while release 1.1 stays tagged
+       with its ECO revision open against revision 1. Both revisions of every
+       level are built and signed off again from revision 2 by one make from
+       a clean clone. The review asked for the written acceptance of the
+       requirements' owner; none is recorded in the project.
+     - the specification, RTL freeze; run 13 (both revisions from a clean
+       clone)
    * - R2-2
      - No test sets CTRL.REFUSE_SPILL. The reference model has an ECO 1
        option but no refusing row, and every CTRL write of the top testbench
@@ -277,7 +279,18 @@ netlist edits were not reviewed.
        and 0x03 read back; a core reset with the bit set (CTRL reads 0x00 and
        the next tile accepts); a ring reset with it set (CTRL reads 0x02); a
        CTRL write in the first cycle after each reset.
-     - open
+
+       Done: the model takes the setting by row; the cases hold spill
+       acceptance windows whose change rows the generator proves told apart
+       from their neighbours in lane 0; the bench aligns the CTRL write to the
+       case's row. Not done: a write at every offset within a window, and a
+       CTRL write in the first cycle after each reset.
+     - model: ``RefusalTest`` (31 model tests in all); bench ``test=stalls``
+       (set at row 230, cleared at 162), ``test=dense`` (59 and 193),
+       ``test=stagger1`` and ``test=stagger8`` (refused windows across lane
+       boundaries), ``test=core_reset`` and ``test=resets`` (CTRL reads 0,
+       the next tiles accept), ``test=ring_reset`` (CTRL keeps 0x03),
+       ``test=ring`` (read-back of both bits); lane and top mutants in run 13
    * - R2-3
      - The specification keeps 100 ps of setup slack at SS on every path
        through a gate's enable, but only the layout's repair steps hold it, as
@@ -300,7 +313,17 @@ netlist edits were not reviewed.
        ``state_out`` and ``fraction_out[7]`` to the c4 registers, and the
        specification states what these need (the reserve less the decode's
        delay), held by the layout's reserve as well.
-     - open
+
+       Done: ``make check-accept-gate`` checks the gate cell by cell in the
+       synthesized and routed lane, and the accept_enable figures of the flat
+       timing (func, SS) and of the crosstalk estimate hold every path from
+       accept_q, state_out and fraction_out[7] through a gate cell to 100 ps
+       in the base and to 0 in the ECO revision. The decode's other inputs
+       get no reserve in the base, where they reach no gate; the ECO stage
+       repairs them under coupling instead.
+     - ``make check-accept-gate``, ``check-flat-timing`` and
+       ``check-crosstalk`` (accept_enable figures); negative cases in
+       ``scripts/negative_checks.py``; run 13
    * - R2-4
      - The interface gives the moment at which a CTRL.REFUSE_SPILL write
        takes effect only at an internal point (the top's share stages), so a
@@ -317,7 +340,13 @@ netlist edits were not reviewed.
        from X's port to ``blank_valid`` by the latency table), and that the
        row at the uncertain cycle may take either value. It states that
        ``share_refuse`` carries the register's value in every cycle.
-     - open
+
+       Done in part: the interface states that ``share_refuse`` carries the
+       bit in every cycle, that rows sent between a write's crossing and its
+       response may take either value, and that software changes the bit
+       while IDLE is set where whole tiles must be refused. It gives no core
+       cycle for a ring write.
+     - the interface specification, lane ports and Where requests meet
    * - R2-5
      - Nothing tells software how to use the bit. CTRL holds ENABLE too, so a
        write of 0x02 to start refusing stops the engine after the window. A
@@ -335,7 +364,7 @@ netlist edits were not reviewed.
        ENABLE is cleared, IDLE is awaited and 0x03 is written, and the bit is
        cleared the same way. After a core reset, or a ring reset during a CTRL
        write, CTRL is read back and written again.
-     - open
+     - the specification, Control; the integration notes, Bring-up
    * - R2-6
      - The specification says that the bit serves calibration exposures in
        which each beamlet's dose is seen without its neighbours' spill. The
@@ -348,8 +377,8 @@ netlist edits were not reviewed.
      - Control states what the bit removes (shares along the row) and what
        stays (the residual chain over the pixel's four beamlets), and gives
        the calibration use as the reason for the function, not as a
-       requirement, until the beam calibration group asks for it.
-     - open
+       requirement.
+     - the specification, Control
    * - R2-7
      - The specification keeps the lane sizes of revision 1 (22,073 cells and
        3,035 um2 at synthesis) and counts the gate as 200 cells and 20
@@ -364,7 +393,8 @@ netlist edits were not reviewed.
        2's synthesis, and its routed utilization is recorded in a run record.
        Where it stays above 47%, the README's table gives the figure against
        the target, and the outline stays.
-     - open
+     - the specification, Partitions and floorplan (lane, revision 2); run
+       13
    * - R2-8
      - The spill input budget of 350 ps is derived as 250 ps plus the 100 ps
        that ECO 1 may take in the accept stage. In revision 2 the slot's AND
@@ -377,7 +407,7 @@ netlist edits were not reviewed.
      - The 350 ps stays. Its derivation in Partition port budgets, and the
        lane constraints' comment, give the 100 ps as margin for the top's
        spill wiring, no longer as ECO 1's.
-     - open
+     - the specification, Partition port budgets; the lane's SDC
    * - R2-9
      - Lane pipeline and ECO provisions name positions 0, 1, 14 and 15 and
        200 gate cells, which hold only at SPILL_REACH = 2. At 1 the slot
@@ -387,7 +417,8 @@ netlist edits were not reviewed.
      - The specification states them in N: positions 0 to N - 1 and 16 - N
        to 15, 160 + 20N gate cells. The structural check of the accept gate
        takes its slot positions from N.
-     - open
+     - the specification, Lane pipeline; ``scripts/accept_gate.py`` reads N
+       from the RTL package
    * - R2-10
      - Can a row be refused on one side of a lane boundary and not the
        other? A CTRL write at core edge w while row u is at X's port: all
@@ -400,7 +431,8 @@ netlist edits were not reviewed.
        across a boundary.
      - none
      - none needed
-     - open
+     - bench ``test=stagger1`` and ``test=stagger8``: refused rows with shares
+       across 15/16, 31/32 and 47/48, every lane's rows and counters compared
    * - R2-11
      - Loop and residual chain. The refuse bit runs in registers beside the
        row's, and none enters the residual loop, which keeps its 5 edges (c0
@@ -411,7 +443,8 @@ netlist edits were not reviewed.
        synthesis's estimate meets the clock by 1 ps (2 ps for revision 1).
      - none
      - none needed
-     - open
+     - the lane's latency is unchanged in every bench run (``test=workload``
+       64 on-times a cycle); run 13
    * - R2-12
      - Dose balance at reach 2 with the bit set. Lane 1's position 0
        (k = 16), dead at its last pass with D0 = 80, sends four shares of 20
@@ -426,7 +459,8 @@ netlist edits were not reviewed.
        receivers' L1.
      - none
      - none needed
-     - open
+     - model: the balance test of every tile with the bit set, cleared and
+       changed; bench counters in every refusing run
    * - R2-13
      - Ranges and budgets. S_own is at most 382 in magnitude (reach 1, two
        shares of trunc(-383 / 2) = -191), within 10 bits signed (the
@@ -438,7 +472,7 @@ netlist edits were not reviewed.
        20 more sinks (3,993) and the top's 5, a change of 0.5%.
      - none
      - none needed
-     - open
+     - ``scripts/accept_gate.py`` (widths); run 13's routed lane
    * - R2-14
      - Mode changes. Under a core reset with the bit set in mid-tile, the
        top's registers clear it a few edges into the reset, and the six stages
@@ -454,7 +488,8 @@ netlist edits were not reviewed.
        clears them as above.
      - none
      - none needed
-     - open
+     - bench ``test=core_reset``, ``test=resets``, ``test=ring_reset``;
+       scan shift in ``make checks``
    * - R2-15
      - ECO 1 on revision 2. Each accept register's QN output drives an
        inverter that drives the position's 10 or 20 gate cells, and
@@ -467,4 +502,5 @@ netlist edits were not reviewed.
        register's paths (R2-3 for its other inputs).
      - none
      - none needed
-     - open
+     - run 13: ECO 1 as built (spares and new cells, the decode and its
+       buffers, under 300)

@@ -39,6 +39,46 @@ pin order                    ``LEVEL.pins``: edge, order along it, name,
   level's SDC without its driving cell, so that the instantiating level's own
   drivers time the inputs.
 
+Spill acceptance (release 2.0)
+------------------------------
+
+Release 2.0 brings revision 2 of the lane and one control bit, CTRL[1]
+REFUSE_SPILL (the interface specification, Registers; the specification,
+Control). With the bit set, every pixel of the rows that X sends refuses
+every share along the row, its own lane's and the spill bus's, and the
+refused dose goes to the receiving lane's dropped-dose counter: the dose
+balance holds as before. It is meant for calibration exposures. It does not
+stop the residual chain over a pixel's four beamlets. For the chip's
+software:
+
+* CTRL holds ENABLE as well, so CTRL is written whole: 0x03 runs with
+  spill acceptance off, 0x01 with it on.
+* A write takes effect for the rows that X sends from the cycle after the
+  core executes it. Rows sent while the ring access is in flight may take
+  either value, so whole tiles are refused by clearing ENABLE, waiting for
+  STATE.IDLE and writing 0x03 (and back with 0x01 in the same way).
+* The core reset clears the bit; the ring reset leaves it. After a core
+  reset, or a ring reset in the middle of a CTRL write, software reads CTRL
+  back and writes it again.
+
+The lane gains one input port, ``share_refuse``, on its south edge among the
+``share_*`` pins, which the top's share stages drive. Ports of the top, frames,
+latencies and throughput are those of release 1.x.
+
+What each revision changes:
+
+============ ============================================= ==================================================
+revision     function                                      layout
+============ ============================================= ==================================================
+base         spill accepted unless REFUSE_SPILL is set     every level laid out again from revision 2's RTL;
+(release                                                   X byte-identical to release 1.1
+2.0)
+ECO          also refused under a weak beamlet with w      the lane's accept-gate enables moved onto ECO 1's
+             below 128 (ECO 1); remainder to pass k mod 4  decode (spares and new cells, placement, clock tree
+             at position k (ECO 2)                         and pins of the base kept); X as in release 1.1's
+                                                           ECO revision; the top's database is the base's
+============ ============================================= ==================================================
+
 The ECO revision
 ----------------
 

@@ -446,15 +446,24 @@ the cores are sized for the routed area, from the synthesized area.
   fakeram7_64x256 and two 8.36 x 33.6 um fakeregfile_128x64) that is
   5,719 um2, and 47% needs 12,170 um2. The top's height sets the lane's core
   at 151.2 um, so it is 80.8 um wide (1:1.9).
+* Lane, revision 2. The accept gate, the separate sum S_own and the 20
+  acceptance registers take synthesis to 22,589 cells (516 more; the sum
+  before the gate is built with faster adders than the merged tree was) and
+  3,131.9 um2 of cells (65.7 more). Routed, the lane holds 25,035 cells and
+  3,617.9 um2 of cells, 47.4% of the core against the 47% that the outline
+  was derived for (46.8% in revision 1). The outline stays: the lane routes
+  with no violation and meets its budgets (the run records give the
+  figures).
 * X. 1,309 um2 of cells grow to about 1,830 um2 routed, about 1,000 hold
   buffers included, and the eight banks take 2,247 um2. 45% needs 9,060 um2,
   a core of 95.0 x 94.5 um.
 * Top. The width is 4.32 + 97.2 (X) + 10.08 + 4 x 82.94 (lanes) + 3 x 10.08
   + 4.32 = 478 um, and the height 28.08 (south band) + 153.36 (lanes) + 12.15
   (north band) = 193.6 um, or 2.47:1. The south band carries the 448 share
-  bits and about 34 control bits, with cfg, scan and reset beside them, east
-  under the lanes, with the share register stages and the clock spine. At half
-  of the 36 horizontal tracks per um of M4 and M6, 482 bits need 26.5 um. X
+  bits and about 34 control bits (35 with revision 2's share_refuse), with
+  cfg, scan and reset beside them, east under the lanes, with the share
+  register stages and the clock spine. At half of the 36 horizontal tracks
+  per um of M4 and M6, 482 bits need 26.5 um (483 in revision 2). X
   sits at the west end on the band, with the ring node, registers and reset
   logic in a region above it. The four lanes stand east of X in a row, with
   10.08 um channels. A north band 12 um tall holds the output clamp and
