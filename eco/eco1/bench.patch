@@ -103,7 +103,7 @@
  def dense_map():
      """Every position has a dead, a stuck-on and a weak beamlet, each in another row.
      The good fill and every dead and stuck-on entry carry a non-zero weak fraction,
-@@ -144,6 +192,53 @@
+@@ -144,6 +192,57 @@
      return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
  
  
@@ -114,10 +114,10 @@
 +    63, and inside a lane. Dead senders spill positive shares and stuck-on
 +    senders negative ones. Dead and stuck-on receivers with w below 128, and
 +    weak ones with other fractions and trims, show that only the weak state and
-+    w[7] decide. The good fill carries a fraction below 128 too. Rows 50 to 62
-+    give every lane dead senders beside good receivers: commands above Cmax
-+    and losses above 127 before the last pass, in lane 3 too, where the
-+    revision's runs have no other case (the mixed case does not run there)."""
++    w[7] decide. The good fill carries a fraction below 128 too. More dead
++    senders beside good receivers give commands above Cmax and losses above
++    127 before the last pass, in lane 3 too, where the revision's runs have no
++    other case (the mixed case does not run there)."""
 +    dead, stuck = make_entry(DEAD, 0, 0x10), make_entry(STUCK, 0, 0x20)
 +
 +    def weak(fraction, trim=0):
@@ -139,14 +139,18 @@
 +             46: dead, 47: dead, 48: weak(127), 49: dead},
 +        46: {14: dead, 15: weak(127), 16: dead, 17: dead, 30: stuck, 31: weak(127), 32: stuck, 33: stuck,
 +             46: dead, 47: weak(127), 48: dead, 49: dead},
-+        # A good pixel at 52 with trim 0 between four dead senders, so its command goes above the
-+        # Cmax of every positive trim; dead senders inside lane 3 whose loss passes 127 before the
-+        # last pass; and dead senders at every odd position, each between good receivers.
-+        50: {50: dead, 51: dead, 53: dead, 54: dead},
-+        54: {55: dead, 56: dead, 57: dead, 59: dead, 60: dead},
++        # Dead senders at every odd position, each between good receivers.
 +        58: {k: dead for k in range(1, 64, 4)},
 +        62: {k: dead for k in range(3, 64, 4)},
 +    }
++    # A pixel meets beamlet rows b, b + 16, b + 32 and b + 48 in its four passes. A good pixel at
++    # 52 (trim 0) between four senders that are dead in all four rows 2 + 16p, whose dose piles
++    # up in their residuals, so that its command goes above the Cmax of every positive trim; and
++    # a sender at 57, dead in the rows 6 + 16p, whose loss passes 127 before its last pass.
++    for p in range(4):
++        for k in (50, 51, 53, 54):
++            rows.setdefault(2 + 16 * p, {})[k] = dead
++        rows.setdefault(6 + 16 * p, {})[57] = dead
 +    commands = [(4, 0, 0, make_entry(GOOD, 0, 0x35))]
 +    for b in sorted(rows):
 +        for k, entry in sorted(rows[b].items()):
@@ -157,7 +161,7 @@
  # SPILL ACCEPTANCE WINDOWS
  # Windows that a run exposes after the case's own, in this order, each with
  # one of the case's images and its CTRL.REFUSE_SPILL setting (a Refusal). A
-@@ -171,11 +266,19 @@
+@@ -171,11 +270,19 @@
                ((1, set_at(230)), (0, REFUSED), (2, cleared_at(162)))),
      "stagger1": (1, edge_map, (heavy_image(11), random_image(12)), ((1, REFUSED), (0, REFUSED))),
      "stagger8": (8, edge_map, (heavy_image(11), random_image(12)), ((0, REFUSED),)),
@@ -178,7 +182,7 @@
  
  def hex_line(value, digits):
      return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n"
-@@ -270,7 +373,7 @@
+@@ -270,7 +377,7 @@
  
  
  def build_case(name, options, files, report):
@@ -187,7 +191,7 @@
      options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
                              eco1=options.eco1, eco2=options.eco2)
      commands = order_writes(map_of())
-@@ -280,6 +383,10 @@
+@@ -280,6 +387,10 @@
      commands += readbacks(status, commands)
      results = [model.expose_tile(image, status, options) for image in images]
      check_refusals(name, images, status, options, windows)
@@ -198,7 +202,7 @@
      refused = [model.expose_tile(images[image], status, options, refusal) for image, refusal in windows]
  
      probe = probe_position(results)
-@@ -370,7 +477,8 @@
+@@ -370,7 +481,8 @@
  def generate(options):
      files = {}
      report = []
