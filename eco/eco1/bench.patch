@@ -103,7 +103,7 @@
  def dense_map():
      """Every position has a dead, a stuck-on and a weak beamlet, each in another row.
      The good fill and every dead and stuck-on entry carry a non-zero weak fraction,
-@@ -144,6 +192,57 @@
+@@ -144,6 +192,64 @@
      return [(2, b, k, status.entries[b][k]) for _, b, k, _ in picks]
  
  
@@ -143,13 +143,20 @@
 +        58: {k: dead for k in range(1, 64, 4)},
 +        62: {k: dead for k in range(3, 64, 4)},
 +    }
-+    # A pixel meets beamlet rows b, b + 16, b + 32 and b + 48 in its four passes. A good pixel at
-+    # 52 (trim 0) between four senders that are dead in all four rows 2 + 16p, whose dose piles
-+    # up in their residuals, so that its command goes above the Cmax of every positive trim; and
-+    # a sender at 57, dead in the rows 6 + 16p, whose loss passes 127 before its last pass.
++    # A pixel meets beamlet rows b, b + 16, b + 32 and b + 48 in its four passes. Around 52 the
++    # senders are dead in all four rows of the chains b = 2 to 5, whose dose piles up in their
++    # residuals; 52 itself is dead in three rows of each chain and good (trim 0) in the fourth,
++    # a different pass in each chain, so that in one chain its last pass in time is good and takes
++    # its own residual and four full spills: a command above the Cmax of every positive trim.
++    # A sender at 57, dead in the rows 6 + 16p, has a loss above 127 before its last pass.
++    for chain in range(4):
++        for p in range(4):
++            row = rows.setdefault(2 + chain + 16 * p, {})
++            for k in (50, 51, 53, 54):
++                row[k] = dead
++            if p != chain:
++                row[52] = dead
 +    for p in range(4):
-+        for k in (50, 51, 53, 54):
-+            rows.setdefault(2 + 16 * p, {})[k] = dead
 +        rows.setdefault(6 + 16 * p, {})[57] = dead
 +    commands = [(4, 0, 0, make_entry(GOOD, 0, 0x35))]
 +    for b in sorted(rows):
@@ -161,7 +168,7 @@
  # SPILL ACCEPTANCE WINDOWS
  # Windows that a run exposes after the case's own, in this order, each with
  # one of the case's images and its CTRL.REFUSE_SPILL setting (a Refusal). A
-@@ -171,11 +270,19 @@
+@@ -171,11 +277,19 @@
                ((1, set_at(230)), (0, REFUSED), (2, cleared_at(162)))),
      "stagger1": (1, edge_map, (heavy_image(11), random_image(12)), ((1, REFUSED), (0, REFUSED))),
      "stagger8": (8, edge_map, (heavy_image(11), random_image(12)), ((0, REFUSED),)),
@@ -182,7 +189,7 @@
  
  def hex_line(value, digits):
      return f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n"
-@@ -270,7 +377,7 @@
+@@ -270,7 +384,7 @@
  
  
  def build_case(name, options, files, report):
@@ -191,7 +198,7 @@
      options = model.Options(stagger=stagger, spill_reach=options.spill_reach,
                              eco1=options.eco1, eco2=options.eco2)
      commands = order_writes(map_of())
-@@ -280,6 +387,10 @@
+@@ -280,6 +394,10 @@
      commands += readbacks(status, commands)
      results = [model.expose_tile(image, status, options) for image in images]
      check_refusals(name, images, status, options, windows)
@@ -202,7 +209,7 @@
      refused = [model.expose_tile(images[image], status, options, refusal) for image, refusal in windows]
  
      probe = probe_position(results)
-@@ -370,7 +481,8 @@
+@@ -370,7 +488,8 @@
  def generate(options):
      files = {}
      report = []

@@ -1,6 +1,6 @@
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -275,11 +275,39 @@
+@@ -282,11 +282,39 @@
                ((0, set_at(59)), (1, cleared_at(193)))),
  }
  
@@ -40,7 +40,7 @@
      "eco1": (6, eco1_map, (heavy_image(51), random_image(52)), ((1, REFUSED), (0, REFUSED))),
  }
  
-@@ -386,6 +414,8 @@
+@@ -393,6 +421,8 @@
          status.apply(command, b, k, entry)
      commands += readbacks(status, commands)
      results = [model.expose_tile(image, status, options) for image in images]
