@@ -260,7 +260,7 @@ netlist edits were not reviewed.
        level are built and signed off again from revision 2 by one make from
        a clean clone. The review asked for the written acceptance of the
        requirements' owner; none is recorded in the project.
-     - the specification, RTL freeze; run 13 (both revisions from a clean
+     - the specification, RTL freeze; run 14 (both revisions from a clean
        clone)
    * - R2-2
      - No test sets CTRL.REFUSE_SPILL. The reference model has an ECO 1
@@ -290,7 +290,8 @@ netlist edits were not reviewed.
        ``test=stagger1`` and ``test=stagger8`` (refused windows across lane
        boundaries), ``test=core_reset`` and ``test=resets`` (CTRL reads 0,
        the next tiles accept), ``test=ring_reset`` (CTRL keeps 0x03),
-       ``test=ring`` (read-back of both bits); lane and top mutants in run 13
+       ``test=ring`` (read-back of both bits); lane and top mutants in runs 13
+       and 14
    * - R2-3
      - The specification keeps 100 ps of setup slack at SS on every path
        through a gate's enable, but only the layout's repair steps hold it, as
@@ -323,7 +324,7 @@ netlist edits were not reviewed.
        repairs them under coupling instead.
      - ``make check-accept-gate``, ``check-flat-timing`` and
        ``check-crosstalk`` (accept_enable figures); negative cases in
-       ``scripts/negative_checks.py``; run 13
+       ``scripts/negative_checks.py``; run 14
    * - R2-4
      - The interface gives the moment at which a CTRL.REFUSE_SPILL write
        takes effect only at an internal point (the top's share stages), so a
@@ -444,7 +445,7 @@ netlist edits were not reviewed.
      - none
      - none needed
      - the lane's latency is unchanged in every bench run (``test=workload``
-       64 on-times a cycle); run 13
+       64 on-times a cycle); run 14
    * - R2-12
      - Dose balance at reach 2 with the bit set. Lane 1's position 0
        (k = 16), dead at its last pass with D0 = 80, sends four shares of 20
@@ -472,7 +473,7 @@ netlist edits were not reviewed.
        20 more sinks (3,993) and the top's 5, a change of 0.5%.
      - none
      - none needed
-     - ``scripts/accept_gate.py`` (widths); run 13's routed lane
+     - ``scripts/accept_gate.py`` (widths); run 14's routed lane
    * - R2-14
      - Mode changes. Under a core reset with the bit set in mid-tile, the
        top's registers clear it a few edges into the reset, and the six stages
@@ -502,5 +503,5 @@ netlist edits were not reviewed.
        register's paths (R2-3 for its other inputs).
      - none
      - none needed
-     - run 13: ECO 1 as built (spares and new cells, the decode and its
+     - run 14: ECO 1 as built (spares and new cells, the decode and its
        buffers, under 300)

@@ -54,4 +54,11 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 12    dce_lane_eco  sign-off  +18.6        0         +11.3             0     3,620
 12    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
 12    dce_eco       sign-off  +139.0       0         +13.0             0     1,280
+13    dce_lane      final     +20.1 (flow) 0         +10.7   0         0                   `lane revision 2, ECO 1 on it <r13-lane-revision-2.rst>`_
+13    dce_lane      sign-off  +33.9        0         +10.7             0     3,618
+13    dce_x         sign-off  +33.0        0         +5.1              0     1,672
+13    dce           sign-off  +127.6       0         +12.7             0     1,241
+13    dce_lane_eco  sign-off  +33.3        0         +10.7             0     3,625
+13    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
+13    dce_eco       sign-off  +127.6       0         +12.7             0     1,241         (FAIL: mutants 24 of 30)
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
