@@ -98,18 +98,16 @@ in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
   keeps its outline, pins, pin order, clock tree and the placement of its
   untouched cells; the ECO cells stand in its base layers (spare cells where
   they served, new cells otherwise), so the partition's GDS changes on the
-  base layers too, not only in metal. In run 10's hand-off both partitions'
-  LEF abstracts and pin order files equal the base revision's, and the top's
-  database and netlist are the same files.
-* Timing views. The lane's Liberty views change on the ``spill_*_in``
-  inputs, whose paths now pass the accept gate (the specification's 100 ps
-  that ECO 1 may take in the accept stage): by up to 41 ps at SS in run 10's
-  hand-off, and by up to 14 ps on 7 ``spill_west_out`` bits. In X's views the
-  changes read were fractions of a picosecond. The top is signed off again
-  against these views with the same margins.
-* Status. The ECO revision's sign-off state and figures are in the README's
-  status section and its run records. The hand-off of this revision is for
-  integration trials until that sign-off passes.
+  base layers too, not only in metal. In run 14 ECO 1 added 74 cells to the
+  lane (10 spares connected, none moved) and ECO 2 17 cells to X.
+* Timing views. ECO 1 changes only the enable of the accept gates, behind
+  the c3 registers, so the lane's Liberty views move little: in run 14, by at
+  most 2.1 ps at SS (``scan_in[0]``) and 0.9 ps at FF on every arc that keeps
+  its form; three ``spill_west_out`` bits have tables of another size. In
+  X's views (ECO 2) the changes read were fractions of a picosecond (run 10).
+  The top is signed off again against these views with the same margins.
+* Status. The ECO revision of release 2.0 has SIGNOFF PASS at every level
+  (the README's status and run 14).
 
 Placing the block
 -----------------
@@ -139,8 +137,8 @@ Figures of run 8 at SS, the extracted top, unless named otherwise.
   expects its pin to be clocked so that its registers meet the top's, which
   the top's tree did with X's pin held back by the difference of the two
   inner trees.
-* Over all three levels the insertion runs from 337 to 406 ps at SS (skew
-  68.8 ps, flat timing, run 12), within the specification's 595 ps.
+* Over all three levels the insertion runs from 361 to 421 ps at SS (skew
+  60.6 ps, flat timing, run 14), within the specification's 595 ps.
 * ring_clk enters on the west edge and clocks only the top's ring node; its
   mean arrival is 106 ps at SS.
 
@@ -152,10 +150,10 @@ files hold none: they are plain extractions. The layout of each level
 repairs setup and hold again under the router's timer with coupling by
 timing windows, and the project's own checks time all levels flat under the
 same timer and under a bound (the README, ``make check-crosstalk``). In run
-12, under the estimate, the base revision met setup by 12.9 ps at SS and
-hold by 21.6 ps at SS and 0.5 ps at FF. The ECO revision was not repaired
-under coupling; its estimate misses setup on ECO 1's accept paths (the
-README's status). For the chip:
+14, under the estimate, the base revision met setup by 7.4 ps at SS and
+hold by 21.6 ps at SS and 3.8 ps at FF. The ECO stage repairs its own cells
+under the same timer, and ``make eco-check-crosstalk`` holds the ECO
+revision to the same estimate (the README). For the chip:
 
 * The estimate reads the block alone. The abstract blocks every layer that
   the block uses for signals over its whole area, so the chip's wires can
@@ -183,8 +181,9 @@ Scan chains
 Five chains, ports ``scan_in[4:0]`` and ``scan_out[4:0]``, enable ``scan_en``
 (1 in shift; in functional mode 0, held by case analysis in the func SDC).
 Chains 0 to 3 run on core_clk through X (580 or 581 flops), the four lanes in
-order (995 or 996 flops each) and the top's own registers (478), about 5,040
-flops each. Chain 4 runs on ring_clk through the ring node (85 flops). Each
+order (1,000 or 1,001 flops each) and the top's own registers, 5,059 to 5,065
+flops each (run 14). Chain 4 runs on ring_clk through the ring node (85
+flops). Each
 partition's chains enter at its ``scan_in[3:0]`` and leave at its
 ``scan_out[3:0]``.
 
@@ -208,7 +207,8 @@ Bring-up
 2. Fill the status RAM over the ring (STATUS_CMD 4 writes one entry to every
    beamlet), then write each defective beamlet's entry. Status RAM contents are
    undefined after power-up.
-3. Write STAGGER, then set ENABLE. The raster source may then offer tiles.
+3. Write STAGGER, then set ENABLE (CTRL = 0x01; 0x03 runs with spill
+   acceptance off). The raster source may then offer tiles.
 
 Status and stagger writes are refused while the engine runs. To change them,
 clear ENABLE and wait for STATE.IDLE.

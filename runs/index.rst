@@ -61,4 +61,10 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 13    dce_lane_eco  sign-off  +33.3        0         +10.7             0     3,625
 13    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
 13    dce_eco       sign-off  +127.6       0         +12.7             0     1,241         (FAIL: mutants 24 of 30)
+14    dce_lane      sign-off  +33.9        0         +10.7             0     3,618         `release 2.0 <r14-release-2-0.rst>`_
+14    dce_x         sign-off  +33.0        0         +5.1              0     1,672
+14    dce           sign-off  +127.6       0         +12.7             0     1,241
+14    dce_lane_eco  sign-off  +33.3        0         +10.7             0     3,625
+14    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
+14    dce_eco       sign-off  +127.6       0         +12.7             0     1,241
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================

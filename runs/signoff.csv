@@ -2,65 +2,65 @@ name,figure,value
 dce,bench_ontimes_per_cycle,64
 dce,bench_traffic_end_ns,21820.5
 dce,bench_traffic_start_ns,18924.6
-dce,cell_area_um2,1280.4
+dce,cell_area_um2,1240.64
 dce,core_area_um2,92527.1
 dce,die_area_um2,95446.8
 dce,excepted_endpoints,128
 dce,exceptions,9
-dce,hold_slack_ns,0.012963
+dce,hold_slack_ns,0.01271
 dce,max_delays_ns,10.943
 dce,period_ns,0.943
-dce,power_mw,107.747
-dce,setup_slack_ns,0.138979
-dce,synth_cells,5120
-dce,timed_endpoints,10898
-dce,wire_length_um,269067
+dce,power_mw,108.02
+dce,setup_slack_ns,0.127606
+dce,synth_cells,5133
+dce,timed_endpoints,10926
+dce,wire_length_um,273033
 dce_eco,bench_ontimes_per_cycle,64
 dce_eco,bench_traffic_end_ns,21820.5
 dce_eco,bench_traffic_start_ns,18924.6
-dce_eco,cell_area_um2,1280.4
+dce_eco,cell_area_um2,1240.64
 dce_eco,core_area_um2,92527.1
 dce_eco,die_area_um2,95446.8
 dce_eco,excepted_endpoints,128
 dce_eco,exceptions,9
-dce_eco,hold_slack_ns,0.012963
+dce_eco,hold_slack_ns,0.01271
 dce_eco,max_delays_ns,10.943
 dce_eco,period_ns,0.943
-dce_eco,power_mw,107.818
-dce_eco,setup_slack_ns,0.138979
-dce_eco,synth_cells,5120
-dce_eco,timed_endpoints,10898
-dce_eco,wire_length_um,269067
+dce_eco,power_mw,108.045
+dce_eco,setup_slack_ns,0.127606
+dce_eco,synth_cells,5133
+dce_eco,timed_endpoints,10926
+dce_eco,wire_length_um,273033
 dce_lane,bench_ontimes_per_cycle,64
 dce_lane,bench_traffic_end_ns,21820.5
 dce_lane,bench_traffic_start_ns,18924.6
-dce_lane,cell_area_um2,3551.05
+dce_lane,cell_area_um2,3617.92
 dce_lane,core_area_um2,12214.5
 dce_lane,die_area_um2,12720.3
 dce_lane,excepted_endpoints,0
 dce_lane,exceptions,1
-dce_lane,hold_slack_ns,0.011284
+dce_lane,hold_slack_ns,0.010671
 dce_lane,period_ns,0.943
-dce_lane,power_mw,16.712
-dce_lane,setup_slack_ns,0.034807
-dce_lane,synth_cells,22070
-dce_lane,timed_endpoints,17136
-dce_lane,wire_length_um,138424
+dce_lane,power_mw,16.8124
+dce_lane,setup_slack_ns,0.033879
+dce_lane,synth_cells,22586
+dce_lane,timed_endpoints,17216
+dce_lane,wire_length_um,141506
 dce_lane_eco,bench_ontimes_per_cycle,64
 dce_lane_eco,bench_traffic_end_ns,21820.5
 dce_lane_eco,bench_traffic_start_ns,18924.6
-dce_lane_eco,cell_area_um2,3619.78
+dce_lane_eco,cell_area_um2,3624.6
 dce_lane_eco,core_area_um2,12214.5
 dce_lane_eco,die_area_um2,12720.3
 dce_lane_eco,excepted_endpoints,0
 dce_lane_eco,exceptions,1
-dce_lane_eco,hold_slack_ns,0.01128
+dce_lane_eco,hold_slack_ns,0.010671
 dce_lane_eco,period_ns,0.943
-dce_lane_eco,power_mw,16.729
-dce_lane_eco,setup_slack_ns,0.018571
-dce_lane_eco,synth_cells,22712
-dce_lane_eco,timed_endpoints,17136
-dce_lane_eco,wire_length_um,141101
+dce_lane_eco,power_mw,16.8177
+dce_lane_eco,setup_slack_ns,0.033314
+dce_lane_eco,synth_cells,23009
+dce_lane_eco,timed_endpoints,17216
+dce_lane_eco,wire_length_um,142292
 dce_x,bench_ontimes_per_cycle,64
 dce_x,bench_traffic_end_ns,21820.5
 dce_x,bench_traffic_start_ns,18924.6
