@@ -60,4 +60,25 @@ the README's picture is this run's routed top.
 Release
 -------
 
-RELEASE_SECTION
+In the same clone after the make, ``signoff run --release -j 8`` on each
+configuration, one at a time (``excerpts/release-2.0/``), in the order below
+as the session's time allowed:
+
+============= ======== ======== ===========================================
+configuration verdict  time     note
+============= ======== ======== ===========================================
+dce_lane      PASS     1,130 s  29 checks, ``record`` equal to the csv
+dce_lane_eco  PASS     1,129 s  30 checks, ``record`` equal to the csv
+dce           PASS     1,633 s  30 checks, ``record`` equal to the csv
+============= ======== ======== ===========================================
+
+dce_x was running in release mode when this record was written; dce_x_eco and dce_eco were not run in release mode in this session (X and ECO 2 are byte-identical to release 1.1's, whose dce_x and dce_x_eco passed release mode in run 12; dce_eco has run 14's SIGNOFF PASS only). Release 2.0 is commit 5bde8d6, tagged ``release-2.0``;
+release 1.1 (abed4a8) and 1.0 (c28f5c5) keep their tags.
+
+``make handoff`` in the same clone wrote the views of both revisions (exit
+0, 210 s). Between the revisions, the partitions' LEF abstracts are equal,
+the pin order files differ only in their first line, which names the DEF
+that they were read from, and the top's netlist and DEF are the same files.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME and build folder) passed
+at 015b988 in 724 s and at 2588864, which adds the records, in 773 s.
