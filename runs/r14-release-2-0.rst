@@ -70,9 +70,10 @@ configuration verdict  time     note
 dce_lane      PASS     1,130 s  29 checks, ``record`` equal to the csv
 dce_lane_eco  PASS     1,129 s  30 checks, ``record`` equal to the csv
 dce           PASS     1,633 s  30 checks, ``record`` equal to the csv
+dce_x         PASS     578 s    29 checks, ``record`` equal to the csv
 ============= ======== ======== ===========================================
 
-dce_x was running in release mode when this record was written; dce_x_eco and dce_eco were not run in release mode in this session (X and ECO 2 are byte-identical to release 1.1's, whose dce_x and dce_x_eco passed release mode in run 12; dce_eco has run 14's SIGNOFF PASS only). Release 2.0 is commit 5bde8d6, tagged ``release-2.0``;
+dce_x_eco and dce_eco were not run in release mode in this session (X and ECO 2 are byte-identical to release 1.1's, whose dce_x and dce_x_eco passed release mode in run 12; dce_eco has run 14's SIGNOFF PASS only). Release 2.0 is commit 5bde8d6, tagged ``release-2.0``;
 release 1.1 (abed4a8) and 1.0 (c28f5c5) keep their tags.
 
 ``make handoff`` in the same clone wrote the views of both revisions (exit
