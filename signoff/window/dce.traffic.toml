@@ -1,0 +1,14 @@
+include = "signoff/dce.toml"
+name = "dce-traffic"
+
+# The workload's raster traffic: from the core edge that takes the first beat
+# (18,665.27 ns) to the edge that ends the last blank_valid cycle (21,820.55 ns)
+[power]
+from_ns = 18665.2
+to_ns = 21820.6
+
+# A partition would otherwise count with its own whole-workload run. These are
+# the power_mw of dce_lane-traffic and dce_x-traffic at 5bde8d6, and must be
+# taken again whenever a partition changes.
+macro_mw.dce_lane = 35.4105
+macro_mw.dce_x = 75.4115
