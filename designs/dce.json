@@ -3,6 +3,7 @@
   "files": [
     "rtl/dce_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/check_arm.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/ram_status.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/dce_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/check_arm.sv",
     "rtl/ram_status.sv",
     "rtl/ram_regfile.sv",
     "rtl/dce_lane_limit.sv",

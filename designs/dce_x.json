@@ -2,6 +2,8 @@
   "top": "dce_x",
   "files": [
     "rtl/dce_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/check_arm.sv",
     "rtl/ram_regfile.sv",
     "rtl/dce_x_input.sv",
     "rtl/dce_x_write_rotator.sv",
@@ -28,7 +30,6 @@
   "bench": {
     "top": "dce_tb",
     "files": [
-      "rtl/clock_gate.sv",
       "rtl/sync_bit.sv",
       "rtl/reset_sync.sv",
       "rtl/ram_status.sv",
@@ -37,6 +38,7 @@
       "rtl/dce_lane_status.sv",
       "rtl/dce_lane_residual.sv",
       "rtl/dce_lane_phase1.sv",
+      "rtl/dce_lane_accept_gate.sv",
       "rtl/dce_lane_phase2.sv",
       "rtl/dce_lane_spill.sv",
       "rtl/dce_lane_ontime.sv",

@@ -360,10 +360,72 @@ core_clk core_clk 943 ps in func, 10 ns in shift
 ring_clk ring_clk 10 ns in both modes, asynchronous to core_clk
 ======== ======== ============================================================
 
-Uncertainty is 28 ps for setup and 8 ps for hold in both modes. The top gates
-the clock of each partition with its own clock gate, which is open while the
-engine is not idle, while ENABLE is set, while a status access is in flight
-and while the core reset is asserted. scan_en opens every clock gate.
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes.
+
+Clock gating
+------------
+
+The engine is idle for most of a writer's run: resets, status loading over
+the ring and the gaps between stripes. Clocks are therefore gated at three
+levels, each gate an ICG cell whose test enable is scan_en, so that scan_en
+opens every gate.
+
+=================== ================================ ================================================
+gate                clocks                           open while
+=================== ================================ ================================================
+X's partition gate  all of X                         a beat is offered and ready, or X's idle count
+                                                     is below eight
+lane partition gate all of a lane                    the lanes' idle count is below eight, or a
+                                                     status access is in flight
+lane datapath gate  the row pipeline from c0 on,     a row is at the port register or in the
+                    both phases, spill, on-times,    pipeline, the on-time or dropped-dose unit is
+                    dropped dose, residual store,    busy, or the lane's reset is asserted
+                    status row fields
+memory gate         one SRAM                         its read or write enable is high, or its
+                                                     partition's reset is asserted
+synthesis gates     registers of 32 bits or more     their enable is high
+                    that share an enable
+=================== ================================ ================================================
+
+The lanes' idle count, in the top's control unit, is cleared in every cycle
+with a register write, X busy, a share valid out of X or in a share stage, or
+a lane busy, and counts up to eight in other cycles. X's count is cleared in
+the same cycles and in every cycle in which a beat is offered and ready. The
+core reset clears both counts, so every gate is open through a reset and
+until five edges after the partitions leave it. ENABLE alone keeps no clock
+running, and the idle state of the STATE register, which needs ENABLE clear,
+is a different one.
+
+The count must reach two: a CTRL write reaches X's port register at the
+first edge after it and X's ready flag at the second (the interface
+specification, Register write timing), and a beat taken keeps X busy from
+its window's start, two edges after the tile's last beat (Latencies). Eight
+leaves six cycles of margin at the cost of six clocked cycles per idle
+period.
+
+Wake-up takes no cycle at any level. A beat offered and ready reaches X's gate
+in its own cycle, so a beat offered on the first cycle after idle is taken at
+the next edge, as with the clock running. This is the one enable that comes
+from a port. ``raster_ready`` is a register of X and holds its value while X
+is gated; it changes only after a beat or a register write, and both open the
+gate. X is busy from the edge after a window starts, at least four edges
+before the first share reaches a lane port, so the lanes need no beat term.
+A lane's datapath gate opens in the cycle after the port register takes a
+share, and c0 takes it at the next edge. Its enable comes from the lane's own
+registers, as every enable but X's beat term does. A memory's gate opens in the cycle that raises its enable, for the
+edge that performs the access.
+
+A gate closes only once its registers have settled. A pipeline register may
+then hold a value from the last row instead of one computed from idle inputs.
+Every such value is read only under its stage's valid, and the lane outputs
+that leave it (``ontime_data``) are zeroed by the top's output stage without
+``ontime_valid``. Synchronous clears need a clock, so every gate is open
+during its partition's reset, and the memories see the reset as before.
+
+A memory's gate and a buffer after it stand beside the macro's clock pin. The
+layout joins the gate to the net of the register tree that brings the pin to
+a set lead on the mean arrival at its partition's registers (Clock budget),
+so that hold at the memory's inputs needs few cells.
 
 Resets
 ------
@@ -502,8 +564,31 @@ accept gate into the base netlist, with a function of its own
 edges and every other function as they were. The top changes with it: the
 CTRL bit and one register a share stage, which carries the bit to its lane.
 X is not changed. From release 2.0 the frozen base of the ECOs is revision 2,
-and ECO 1's counts of cells and flops are taken against it; release 1.1
-stays as tagged, with its ECO revision open against revision 1.
+and ECO 1's counts of cells and flops are taken against it. Release 1.1
+stays buildable from its commit, with its ECO revision open against
+revision 1.
+
+Release 2.1 gates clocks (Clock gating) and changes no function. Its reason
+is sign-off's power report of release 2.0 (run 14, power/instances.tsv and
+the power figures of each level): every SRAM drew its Liberty power on every
+cycle of its partition's clock, which ran in about 31% of the workload's
+cycles while traffic filled about 11%, and a lane's 4,000 registers and its
+clock tree (2.6 mW of 16.8 mW) ran with them. The requirements ask for clock
+gating everywhere. The RTL gains a clock gate in each SRAM wrapper, the
+lane's datapath gate, and the top's two idle counts that open the partition
+gates. The share stages and the output stage of the top load their data only
+with a row, since the report shows them clocked in every cycle of the
+workload while rows pass in 11% of them. The same release arms the RTL's
+assertions from one module (``check_arm``, a count of reset cycles) in place
+of the four copies of a 16-bit history; synthesis removes either form, as
+nothing but the assertions reads it. The ports, the loop's five edges and
+every register's value under valid are as before.
+
+Release 2.1 is the frozen base of both ECOs from then on. X's netlist, the
+lane's and all three clock trees change, X's for the first time since
+release 1.1. ECO 1 and ECO 2 are made again on the new base and counted
+against it with the same limits (300 cells a master, no new flop). Releases
+1.0, 1.1 and 2.0 stay buildable from their commits (README).
 
 ========= ===================== =====================================
 level     die (um)              core (um), derived from

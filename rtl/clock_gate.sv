@@ -1,4 +1,4 @@
-// Integrated clock gate for one partition clock.
+// Integrated clock gate with a test enable.
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -44,41 +44,42 @@ module dce
   );
 
   // PARTITION CLOCKS
-  logic       gate_enable;
+  logic       x_gate_enable;
+  logic       lane_gate_enable;
   logic       x_clk;
   logic [3:0] lane_clk;
 
   clock_gate u_x_clock_gate (
     .clk     (core_clk),
-    .enable  (gate_enable),
+    .enable  (x_gate_enable),
     .scan_en (scan_en),
     .gclk    (x_clk)
   );
 
   clock_gate u_lane0_clock_gate (
     .clk     (core_clk),
-    .enable  (gate_enable),
+    .enable  (lane_gate_enable),
     .scan_en (scan_en),
     .gclk    (lane_clk[0])
   );
 
   clock_gate u_lane1_clock_gate (
     .clk     (core_clk),
-    .enable  (gate_enable),
+    .enable  (lane_gate_enable),
     .scan_en (scan_en),
     .gclk    (lane_clk[1])
   );
 
   clock_gate u_lane2_clock_gate (
     .clk     (core_clk),
-    .enable  (gate_enable),
+    .enable  (lane_gate_enable),
     .scan_en (scan_en),
     .gclk    (lane_clk[2])
   );
 
   clock_gate u_lane3_clock_gate (
     .clk     (core_clk),
-    .enable  (gate_enable),
+    .enable  (lane_gate_enable),
     .scan_en (scan_en),
     .gclk    (lane_clk[3])
   );
@@ -161,7 +162,10 @@ module dce
     .edge_loss_count   (edge_loss_count),
     .clamp_count       (clamp_count),
     .clamp_event       (clamp_event),
-    .gate_enable       (gate_enable)
+    .raster_valid      (raster_valid),
+    .raster_ready      (raster_ready),
+    .x_gate_enable     (x_gate_enable),
+    .lane_gate_enable  (lane_gate_enable)
   );
 
   // SCAN CHAINS

@@ -66,6 +66,22 @@ module dce_lane
     refuse_port <= share_refuse;
   end
 
+  // DATAPATH CLOCK
+  // The row pipeline and the units after it are clocked while a row is at the
+  // port register or in flight, and throughout a reset, whose synchronous
+  // clears need the clock. row_busy lasts to the last update of the on-time
+  // and dropped-dose units. The port registers and the status store's access
+  // side stay on the partition clock.
+  logic row_busy;
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk     (clk),
+    .enable  (row_busy || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (datapath_clk)
+  );
+
   // ROW PIPELINE
   logic                                  valid_c0;
   logic                                  valid_c1;
@@ -89,7 +105,7 @@ module dce_lane
   logic                                  refuse_c1;
   logic                                  refuse_c2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       valid_c0 <= 1'b0;
       valid_c1 <= 1'b0;
@@ -130,6 +146,7 @@ module dce_lane
 
   dce_lane_status u_status (
     .clk              (clk),
+    .row_clk          (datapath_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .row_valid        (valid_port),
@@ -152,7 +169,7 @@ module dce_lane
   logic signed [DOSE_WIDTH-1:0] residual_c5 [LANE_POSITIONS];
 
   dce_lane_residual u_residual (
-    .clk         (clk),
+    .clk         (datapath_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .read_slot   (valid_c0),
@@ -182,7 +199,7 @@ module dce_lane
 
   for (genvar j = 0; j < LANE_POSITIONS; j++) begin : g_position
     dce_lane_phase1 u_phase1 (
-      .clk          (clk),
+      .clk          (datapath_clk),
       .share        (pass_dose_c1[j*SHARE_WIDTH +: SHARE_WIDTH]),
       .residual     (residual_c1[j]),
       .first        (first_c1),
@@ -206,7 +223,7 @@ module dce_lane
     dce_lane_phase2 #(
       .SLOT (j < SPILL_REACH || j > LANE_POSITIONS - 1 - SPILL_REACH)
     ) u_phase2 (
-      .clk       (clk),
+      .clk       (datapath_clk),
       .dose      (dose0_c3[j]),
       .sent      (sent_c3[j]),
       .state     (state_c3[j]),
@@ -225,7 +242,7 @@ module dce_lane
 
   // SPILL
   dce_lane_spill u_spill (
-    .clk            (clk),
+    .clk            (datapath_clk),
     .valid          (valid_c2),
     .shares_next    (shares_next),
     .shares         (shares_c3),
@@ -241,7 +258,7 @@ module dce_lane
   logic ontime_busy;
 
   dce_lane_ontime u_ontime (
-    .clk          (clk),
+    .clk          (datapath_clk),
     .rst_n        (rst_n),
     .valid        (valid_c5),
     .limited      (limited_c5),
@@ -256,7 +273,7 @@ module dce_lane
   logic dropped_busy;
 
   dce_lane_dropped u_dropped (
-    .clk            (clk),
+    .clk            (datapath_clk),
     .rst_n          (rst_n),
     .valid          (valid_c3),
     .last           (last_c3),
@@ -272,12 +289,14 @@ module dce_lane
   );
 
   // BUSY
+  assign row_busy = valid_port || valid_c0 || valid_c1 || valid_c2 || valid_c3 || valid_c4 || valid_c5
+                    || ontime_busy || dropped_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_busy <= 1'b0;
     end else begin
-      cfg_busy <= valid_port || valid_c0 || valid_c1 || valid_c2 || valid_c3 || valid_c4 || valid_c5
-                  || ontime_busy || dropped_busy;
+      cfg_busy <= row_busy;
     end
   end
 

@@ -66,21 +66,13 @@ module dce_lane_residual
   end
 
   // CHECKS
-  // The checks start once the reset has been held for 16 cycles. Until the
-  // reset pipeline reaches the partition its registers hold power-up values,
-  // and a random start can put a short low pulse on the port register.
-  logic checks_armed = 1'b0;
-  logic [15:0] reset_history;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[14:0], rst_n};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_history == 16'd0) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   write_five_after_read : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || scan_en !== 1'b0)
     write |-> $past(read_slot, 5) && write_address == $past(read_address, 5));

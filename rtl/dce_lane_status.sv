@@ -3,6 +3,7 @@ module dce_lane_status
   import dce_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   row_clk,                    // datapath clock
   input  logic                   rst_n,
   input  logic                   scan_en,
 
@@ -119,7 +120,7 @@ module dce_lane_status
       .limit (limit_next)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       state[j] <= entry[15:14];
       trim[j] <= entry[13:8];
       fraction[j] <= entry[7:0];
@@ -128,21 +129,13 @@ module dce_lane_status
   end
 
   // CHECKS
-  // The checks start once the reset has been held for 16 cycles. Until the
-  // reset pipeline reaches the partition its registers hold power-up values,
-  // and a random start can put a short low pulse on the port register.
-  logic checks_armed = 1'b0;
-  logic [15:0] reset_history;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[14:0], rst_n};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_history == 16'd0) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   no_access_during_rows : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || scan_en !== 1'b0)
     !(row_valid && (access || merge)));

@@ -39,7 +39,11 @@ module dce_regs (
   input  logic [15:0]  clamp_count,
   input  logic         clamp_event,
 
-  output logic         gate_enable
+  // PARTITION CLOCKS
+  input  logic         raster_valid,
+  input  logic         raster_ready,
+  output logic         x_gate_enable,
+  output logic         lane_gate_enable
 );
 
   // REGISTER MAP
@@ -444,7 +448,44 @@ module dce_regs (
   assign cfg_refuse_spill = refuse_spill_q;
   assign cfg_stagger = stagger_q;
 
-  // Partition clocks run while anything can move in them
-  assign gate_enable = !idle_q || enable_q || status_start_q || status_active_q || !core_ready;
+  // PARTITION CLOCK GATES
+  // A window or a row in flight keeps X and the lanes clocked, and so do
+  // eight quiet cycles after it, in which their pipelines settle. A register
+  // write opens them as well, because X and the lanes copy CTRL every cycle.
+  // X also runs while a beat is offered and ready, so the first beat after
+  // idle is taken without a bubble; the lanes need no such term, as X is busy
+  // for four edges before a share reaches a lane. The reset clears the counts,
+  // so both gates stay open until eight edges after it, five after the
+  // partitions leave it.
+  logic       beat_offered;
+  logic       lane_quiet;
+  logic       x_quiet;
+  logic [3:0] lane_idle_count_q;
+  logic [3:0] x_idle_count_q;
+
+  assign beat_offered = raster_valid && raster_ready;
+  assign lane_quiet = !register_write && !x_busy && !x_share_valid && !(|stage_share_valid) && !(|lane_busy);
+  assign x_quiet = lane_quiet && !beat_offered;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_idle_count_q <= 4'd0;
+      x_idle_count_q <= 4'd0;
+    end else begin
+      if (!lane_quiet) begin
+        lane_idle_count_q <= 4'd0;
+      end else if (!lane_idle_count_q[3]) begin
+        lane_idle_count_q <= lane_idle_count_q + 4'd1;
+      end
+      if (!x_quiet) begin
+        x_idle_count_q <= 4'd0;
+      end else if (!x_idle_count_q[3]) begin
+        x_idle_count_q <= x_idle_count_q + 4'd1;
+      end
+    end
+  end
+
+  assign x_gate_enable = !x_idle_count_q[3] || beat_offered;
+  assign lane_gate_enable = !lane_idle_count_q[3] || status_start_q || status_active_q;
 
 endmodule

@@ -20,6 +20,15 @@ module dce_x_banks (
     assign write_mask[16*q +: 16] = {16{write_select[q]}};
   end
 
+  // CHECKS
+  logic checks_armed;
+
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // BANKS
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [6:0] bank_read_address;
@@ -40,22 +49,6 @@ module dce_x_banks (
     );
 
     // ADDRESS COLLISION
-    // The checks start once the reset has been held for 16 cycles. Until the
-    // reset pipeline reaches the partition its registers hold power-up values,
-    // and a random start can put a short low pulse on the port register.
-    logic checks_armed = 1'b0;
-    logic [15:0] reset_history;
-
-    always_ff @(posedge clk) begin
-      reset_history <= {reset_history[14:0], rst_n};
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset_history == 16'd0) begin
-        checks_armed <= 1'b1;
-      end
-    end
-
     no_collision : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || scan_en !== 1'b0)
       !(read && write && bank_read_address == write_address));
   end

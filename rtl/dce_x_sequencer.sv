@@ -73,21 +73,13 @@ module dce_x_sequencer (
     assign half_writable[h] = ~half_full[h] | (window_active & (window_half == 1'(h)) & (window_count >= 8'd254));
   end
 
-  // The checks start once the reset has been held for 16 cycles. Until the
-  // reset pipeline reaches the partition its registers hold power-up values,
-  // and a random start can put a short low pulse on the port register.
-  logic checks_armed = 1'b0;
-  logic [15:0] reset_history;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    reset_history <= {reset_history[14:0], rst_n};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_history == 16'd0) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   done_into_free_half : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(tile_done && half_full[tile_done_half]));

@@ -13,16 +13,27 @@ module ram_regfile (
 );
 
   logic access_allowed;
+  logic ram_clk;
 
   // No access during shift or reset, whatever state the flops hold
   assign access_allowed = rst_n & ~scan_en;
 
+  // CLOCK GATE
+  // The file is clocked in the cycles that access it, and throughout a reset,
+  // in which its enables are low.
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (ren | wen | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   fakeregfile_128x64 u_regfile (
-    .rclk      (clk),
+    .rclk      (ram_clk),
     .ren_in    (ren & access_allowed),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (ram_clk),
     .wen_in    (wen & access_allowed),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

@@ -11,12 +11,23 @@ module ram_status (
 );
 
   logic access_allowed;
+  logic ram_clk;
 
   // No access during shift or reset, whatever state the flops hold
   assign access_allowed = rst_n & ~scan_en;
 
-  fakeram7_64x256 u_ram (
+  // CLOCK GATE
+  // The RAM is clocked in the cycles that access it, and throughout a reset,
+  // in which its enables are low.
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (ce | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .clk     (ram_clk),
     .ce_in   (ce & access_allowed),
     .we_in   (we & access_allowed),
     .addr_in (addr),
