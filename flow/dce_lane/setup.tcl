@@ -19,8 +19,11 @@ set pin_spacing 0.192
 set spill_span 24.0
 
 # PLACEMENT
+# Slack beyond the margins goes for area, to hold the outline's utilization
+# with the clock gates' hold cells.
 set place_density 0.62
 set setup_margin 10
+set slack_for_area 1
 
 # CLOCK
 set clock_wire_layer M5
@@ -30,6 +33,11 @@ set hold_margin 10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_macro_buffer BUFx12_ASAP7_75t_SL
+set clock_macro_gate ICGx2_ASAP7_75t_SL
+set clock_balance_buffer BUFx2_ASAP7_75t_SL
+# Memory clock pins lead the registers' mean arrival, so that
+# the memories' inputs hold with few cells.
+set macro_clock_lead 20
 
 # ROUTING
 set signal_layers M2-M6

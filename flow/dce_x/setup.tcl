@@ -29,6 +29,11 @@ set hold_margin 10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_macro_buffer BUFx12_ASAP7_75t_SL
+set clock_macro_gate ICGx2_ASAP7_75t_SL
+set clock_balance_buffer BUFx2_ASAP7_75t_SL
+# Memory clock pins lead the registers' mean arrival, so that
+# the banks' inputs hold with few cells, as in release 2.0.
+set macro_clock_lead 40
 
 # ROUTING
 set signal_layers M2-M6
