@@ -342,12 +342,18 @@ netlist edits were not reviewed.
        row at the uncertain cycle may take either value. It states that
        ``share_refuse`` carries the register's value in every cycle.
 
-       Done in part: the interface states that ``share_refuse`` carries the
-       bit in every cycle, that rows sent between a write's crossing and its
-       response may take either value, and that software changes the bit
-       while IDLE is set where whole tiles must be refused. It gives no core
-       cycle for a ring write.
-     - the interface specification, lane ports and Where requests meet
+       Done in release 2.1: the interface specification (Register write
+       timing) gives the core_clk edge at which a write takes effect, counted
+       from the ring edge that takes its last byte, with the synchronizer's
+       one edge of uncertainty, and the first row on ``blank_data`` to take
+       the new REFUSE_SPILL or ENABLE. It still states that ``share_refuse``
+       carries the bit in every cycle and that software changes the bit while
+       IDLE is set where whole tiles must be refused.
+     - the interface specification, lane ports, Register write timing and
+       Where requests meet; make check-ring-write (62 REFUSE_SPILL writes at
+       phases spread over a core period, 43,520 rows compared against
+       engines held at 0 and at 1, and 76 ENABLE writes with raster_ready
+       checked at every edge)
    * - R2-5
      - Nothing tells software how to use the bit. CTRL holds ENABLE too, so a
        write of 0x02 to start refusing stops the engine after the window. A

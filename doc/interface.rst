@@ -144,6 +144,47 @@ t+9. A status command 1 to 3 answers at t+10, and a fill of every row (command
 4) at about t+63. The core executes a register access in one cycle, a status
 access in 9 cycles, and a fill of every row in 9 cycles a row.
 
+Register write timing
+---------------------
+
+A register write takes effect at a core_clk edge that follows from its ring
+frame. If the frame's header arrives in ring cycle t, the ring_clk edge of
+cycle t+3 takes its last byte, and the ring node raises its request at the
+edge of cycle t+4. C is the first rising edge of core_clk after that ring
+edge. The request passes the registers' two-flop synchronizer
+(``u_regs.u_req_sync``, ``stage1_q`` and then ``stage2_q``) and the decode and
+execute cycles, and the register holds the written value from edge C+4. When C
+falls within the setup window of ``stage1_q``, that flop can go metastable and
+resolve to the old level, and every edge below is then one later. In both
+cases the register has changed before the ring edge of cycle t+5.
+
+A row or a level is named by the core_clk edge that launches it, so the row of
+edge C+17 is the one that ``blank_valid`` carries in the cycle after that edge.
+
+============================================= ========= ================= ===============
+effect                                        from edge synchronizer late edges after t+3
+============================================= ========= ================= ===============
+the register holds the written value          C+4       C+5               15 or 16
+X presents rows with the new REFUSE_SPILL     C+4       C+5               15 or 16
+``blank_data`` rows with the new REFUSE_SPILL C+17      C+18              28 or 29
+``raster_ready`` follows the new ENABLE       C+6       C+7               17 or 18
+============================================= ========= ================= ===============
+
+The last column counts core_clk edges after the ring edge of cycle t+3, at
+943 ps and 10 ns. C is the 11th of them when it lies within 373 ps of the
+request's edge (11 x 943 ps - 10 ns) and the 12th otherwise. A late
+synchronizer needs C close to that edge, so it stays within the same two
+counts.
+
+A row takes REFUSE_SPILL as the register holds it in the cycle in which X
+presents the row, in all four lanes alike, and reaches ``blank_data`` 13
+cycles later (Latencies). Rows of edge C+16 and before therefore take the old
+value and rows of edge C+18 and after the new one. The row of edge C+17 takes
+the new value unless the synchronizer resolved late. A cleared ENABLE lowers
+``raster_ready`` from edge C+6, or C+7 when late. A set ENABLE raises it at
+the same edge if the half of the corner turn that the next beat writes is
+free.
+
 Ring frames
 -----------
 
@@ -228,13 +269,12 @@ ring access and a window's status reads             status accesses are refused 
 STAGGER or STATUS_CMD written while not idle        refused: error flag, ERROR.REFUSED, no change
 ENABLE cleared mid-window                           the window finishes; no new window starts; the input
                                                     takes no beat
-REFUSE_SPILL set or cleared in mid-traffic          the rows that X presents from the cycle after the core
-                                                    executes the write take the new value, in all four
-                                                    lanes alike; no row is split, and the dose balance
-                                                    holds. The core executes a write between the request's
-                                                    crossing and its response, so rows sent in that span
-                                                    may take either value: software that needs whole
-                                                    tiles refused changes the bit while IDLE is set
+REFUSE_SPILL set or cleared in mid-traffic          the rows that X presents from edge C+4 take the new
+                                                    value, in all four lanes alike (Register write
+                                                    timing); no row is split, and the dose balance
+                                                    holds. On ``blank_data`` the row of edge C+17 may
+                                                    take either value. Software that needs whole tiles
+                                                    refused changes the bit while IDLE is set
 ENABLE set while a tile waits                       the window starts 2 cycles after cfg_enable reaches
                                                     X's port
 read and write of one bank address in one cycle     never happens; a model that sees it stops the run

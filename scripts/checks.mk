@@ -6,11 +6,11 @@ checks_platform = $(FLOW_HOME)/platforms/asap7
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-crosstalk check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
-.PHONY: check-accept-gate check-accept-gate-eco
+.PHONY: check-accept-gate check-accept-gate-eco check-clock-gates check-ring-write
 .SECONDEXPANSION:
 
 checks:
-	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate check-clock-gates check-ring-write; do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # LEVELS
@@ -326,3 +326,62 @@ check-accept-gate:
 
 check-accept-gate-eco:
 	$(call accept_gate_check,--eco,accept-gate-eco)
+
+# RING WRITE TIMING
+# CTRL writes over the ring in mid-traffic at phases across the whole core
+# cycle (tb/ring_write_tb.sv). Each row of blank_data must equal, whole, the
+# row of one of two more engines in the testbench that hold REFUSE_SPILL at 0
+# and at 1, the one that the interface specification (Register write timing)
+# gives for the row's core edge, and raster_ready must follow ENABLE at its
+# stated edge. The check passes only when the run ends in RING-WRITE PASS.
+.PHONY: check-ring-write
+
+check-ring-write:
+	@mkdir -p $(CHECKS)/ring_write
+	@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate,ring_write_tb,1,+period_ns=$(bench_period),tb/ring_write_tb.sv $(check_rtl) $(macro_models)) \
+	  > $(CHECKS)/ring_write/sim.log 2>&1 || status=$$?; \
+	{ echo "CTRL writes over the ring against the stated core edges, dce RTL and two reference engines"; \
+	  grep '^ring-write:' $(CHECKS)/ring_write/sim.log; echo "simulator exit status $$status"; \
+	  if [ $$status -eq 0 ] && grep -qx 'RING-WRITE PASS' $(CHECKS)/ring_write/sim.log; then echo PASS; else echo FAIL; fi; \
+	} | tee $(CHECKS)/ring-write.rpt; tail -1 $(CHECKS)/ring-write.rpt | grep -qx PASS
+
+# CLOCK GATES
+# The clock gates' conditions on the RTL (tb/clock_gate_tb.sv), one run for
+# each case. The testbench drives a second copy of dce whose gates are forced
+# open and compares the top's outputs and every partition port with it in
+# every cycle, while it watches each gate's enable and GCLK. A case passes
+# when the simulator exits 0 and the log ends in the case's own pass line.
+# The report lists the edges that each kind of gate passed after its last
+# active cycle, where a case measures them.
+# The check passes only when every case of this list passed and the list
+# holds every case that the testbench names (+test=list).
+clock_gate_cases := idle_wake enable_mid resets_gated status_gated scan_gated gates_close
+clock_gate_files = $(check_rtl) $(macro_models) tb/clock_gate_tb.sv
+clock_gate_run = timeout $(CHECKS_TIMEOUT) $(call simulate,clock_gate_tb,1,--timescale $(bench_timescale) +test=$(1) +period_ns=$(bench_period),$(clock_gate_files))
+
+.PHONY: check-clock-gates
+
+check-clock-gates:
+	@rm -rf $(CHECKS)/clock_gates $(CHECKS)/clock-gates.rpt && mkdir -p $(CHECKS)/clock_gates
+	@{ echo "clock gates of the dce RTL against a copy with every gate forced open"; \
+	for case in $(clock_gate_cases); do \
+	  log=$(CHECKS)/clock_gates/$$case.log; start=$$(date +%s); \
+	  $(call clock_gate_run,$$case) > $$log 2>&1; sim=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$sim -eq 0 ] && [ "$$(tail -1 $$log)" = "GATE PASS $$case" ] && ! grep -q 'GATE FAIL' $$log; then \
+	    echo "  pass  $$case ($$(sed -n "s/^gate case $$case: //p" $$log), $$seconds s)"; \
+	    sed -n 's/^settle /        settle /p' $$log; \
+	  else \
+	    echo "  FAIL  $$case (exit $$sim, $$log) $$(grep -m1 'GATE FAIL' $$log)"; \
+	  fi; \
+	done; \
+	$(call clock_gate_run,list) > $(CHECKS)/clock_gates/list.log 2>&1; \
+	listed=$$(sed -n 's/^gate cases: //p' $(CHECKS)/clock_gates/list.log); \
+	[ -n "$$listed" ] || echo "  FAIL  the testbench named no case ($(CHECKS)/clock_gates/list.log)"; \
+	for case in $$listed; do \
+	  case " $(clock_gate_cases) " in *" $$case "*) ;; *) echo "  FAIL  $$case (named by the testbench, not run)";; esac; \
+	done; } > $(CHECKS)/clock-gates.rpt.part
+	@passes=$$(grep -c '^  pass  ' $(CHECKS)/clock-gates.rpt.part); \
+	if [ $$passes -eq $(words $(clock_gate_cases)) ] && [ $$passes -gt 0 ] && ! grep -q '^  FAIL' $(CHECKS)/clock-gates.rpt.part; \
+	then echo PASS; else echo FAIL; fi >> $(CHECKS)/clock-gates.rpt.part; \
+	mv $(CHECKS)/clock-gates.rpt.part $(CHECKS)/clock-gates.rpt; cat $(CHECKS)/clock-gates.rpt; \
+	tail -1 $(CHECKS)/clock-gates.rpt | grep -qx PASS

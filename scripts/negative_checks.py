@@ -183,6 +183,15 @@ def main():
     staging = os.path.join(folder, "dce_x_staging.sv")
     doctor("rtl/dce_x_staging.sv", staging, r"^(\s*)parity_2 <= read_parity;", r"\1parity_2 <= !read_parity;")
     parity_rtl = " ".join(staging if path == "rtl/dce_x_staging.sv" else path for path in files)
+    # The lanes' gate without the status access terms, and the register files'
+    # gate without the reset term
+    gate_registers = os.path.join(folder, "dce_regs_gate.sv")
+    doctor("rtl/dce_regs.sv", gate_registers, r"(assign lane_gate_enable = .*?) \|\| status_start_q \|\| status_active_q;", r"\1;")
+    status_gate_rtl = " ".join(gate_registers if path == "rtl/dce_regs.sv" else path for path in files)
+    gate_regfile = os.path.join(folder, "ram_regfile_gate.sv")
+    doctor("rtl/ram_regfile.sv", gate_regfile, r"(\.enable\s*\(ren \| wen) \| ~rst_n\)", r"\1)")
+    memory_reset_rtl = " ".join(gate_regfile if path == "rtl/ram_regfile.sv" else path for path in files)
+    gates = "clock-gates.rpt"
 
     # DOCTORED LANE NETLISTS: THE ACCEPT GATE
     # The structure in the synthesized and the routed netlist, base and ECO 1.
@@ -227,6 +236,12 @@ def main():
         ("first_read", lambda: run("first_read", folder, arguments.makefile, "check-memory-use", common + [f"CHECKS_RTL={first_read_rtl}"])),
         ("lane_parity", lambda: run("lane_parity", folder, arguments.makefile, "check-memory-use", common + [f"CHECKS_RTL={parity_rtl}"])),
         ("clock_slew", lambda: run("clock_slew", folder, arguments.makefile, "check-clock-slew", doctored_sdc)),
+        ("gate_status", lambda: run("gate_status", folder, arguments.makefile, "check-clock-gates",
+                                    common + [f"CHECKS_RTL={status_gate_rtl}"],
+                                    (gates, r"FAIL  idle_wake .*lane \d's gate held back an edge .*a status access 1"))),
+        ("gate_memory_reset", lambda: run("gate_memory_reset", folder, arguments.makefile, "check-clock-gates",
+                                          common + [f"CHECKS_RTL={memory_reset_rtl}"],
+                                          (gates, r"FAIL  idle_wake .*u_bank\.u_clock_gate held back an edge in its partition's reset"))),
         ("gate_tied_synth", lambda: run("gate_tied_synth", folder, arguments.makefile, "check-accept-gate",
                                         common + [f"CHECKS_SYNTH_dce_lane={tied_synth}"], (gate, r"is tied to 0"))),
         ("gate_tied", lambda: run("gate_tied", folder, arguments.makefile, "check-accept-gate",
