@@ -15,7 +15,7 @@ include flow/flow.mk
 DESIGNS ?= designs
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(value if isinstance(value, str) else " ".join(value))' $(DESIGNS)/$(1).json)
 design_files = $(call design_field,$(1),["files"])
-macro_models := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
+macro_models := sim/ICGx1_ASAP7_75t_R.sv sim/ICGx2_ASAP7_75t_SL.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv
 
 # The top is built with both partitions as black boxes, timed by their views once the layout has written them.
 boxes_dce := $(PARTITIONS)

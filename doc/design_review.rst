@@ -255,8 +255,8 @@ netlist edits were not reviewed.
      - Revision 2 is the frozen base of release 2.0, and the specification's
        RTL freeze section gives the reason for the change (run 9's record and
        the pending row on ECO 1's cells), names the top's changes, and says
-       that ECO 1 counts against revision 2 while release 1.1 stays tagged
-       with its ECO revision open against revision 1. Both revisions of every
+       that ECO 1 counts against revision 2 while release 1.1 stays buildable
+       from its commit with its ECO revision open against revision 1. Both revisions of every
        level are built and signed off again from revision 2 by one make from
        a clean clone. The review asked for the written acceptance of the
        requirements' owner; none is recorded in the project.
@@ -511,3 +511,143 @@ netlist edits were not reviewed.
      - none needed
      - run 14: ECO 1 as built (spares and new cells, the decode and its
        buffers, under 300)
+
+Review of clock gating
+----------------------
+
+Release 2.1 gates the core clock at three levels (the specification, Clock
+gating): the top's partition gates open on new conditions, each lane gates
+its row pipeline behind a datapath gate, and every SRAM wrapper gates its
+macro. The review was given the block's requirements and the changed
+specification, and read the RTL to confirm or refute each case. It worked
+ordinary operation, the resets and mode changes, and the budgets through them.
+It ran the top testbench's twelve runs on the RTL and on ten variants of the
+gating logic, with a probe counting each gate's closed cycles, the four-state
+run and three random start states of the reset runs. It timed release 2.0's
+routed top and trial layouts of X and the lane at SS with parasitics estimated
+from placement. No release 2.1 top layout, flat timing, extraction, FF corner,
+equivalence or sign-off was run by the review. During the review the lane's
+RTL changed once (the port registers moved behind the datapath gate, and
+back again after CG-2), and both forms were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - ``raster_valid``, an input port, entered the enables of all five
+       partition gates, X's directly and the lanes' through X's, although the
+       section said that every enable comes from registers. On release 2.0's
+       top, lane 3's gate would have had 192 ps for the OR and about 440 um
+       of wire, which the existing enable over a similar span takes 355 ps to
+       cross. The lanes gain nothing from the term: X is busy from the edge
+       after a window starts, four edges before the first share reaches a lane
+       port. It also kept every clock running while a source offered beats
+       that the engine could not take (99,332 cycles of ``test=ring``).
+     - medium
+     - The lanes have an idle count of their own without the beat term, and
+       X's term is a beat offered and ready (``raster_valid`` and
+       ``raster_ready``). The specification names it as the one enable that
+       comes from a port; its path to X's gate is timed by sign-off's
+       clock-gating checks at the top.
+     - ``make check-clock-gates`` (each gate's rule, wake-up on the first
+       cycle after idle in ``idle_wake``); sign-off's slack at the top, whose
+       clock-gating checks time the path; run 15's figures
+   * - CG-2
+     - The specification said that the datapath gate opens in the cycle after
+       a share is taken at the port register, while the RTL had moved the port
+       registers behind the gate and opened it on the ``share_valid`` input,
+       a lane input with the 400 ps share budget against a gate clock pin
+       about 150 ps ahead of the lane's registers. Neither form had an
+       enable budget.
+     - low
+     - The port registers are back on the partition clock and the gate opens
+       on the lane's own registers (a row at the port register or in the
+       pipeline, the busy units, the reset), as the specification says. The
+       trial with the port registers behind the gate also added about 600
+       repair buffers to the lane.
+     - ``make check-clock-gates``; the lane's sign-off slack, whose
+       clock-gating checks time the enable
+   * - CG-3
+     - A gate that never closes passed every test: with X's gate, the
+       datapath gates and every memory gate tied open, all twelve runs of the
+       top testbench pass. Without the lane's three-cycle settle count or the
+       ``!core_ready`` term all twelve pass too, and so do they with the idle
+       count cut from eight to two (one fails). The specification derived
+       neither number.
+     - medium
+     - The settle count and the ``!core_ready`` term are removed: ``row_busy``
+       lasts to the last update, and the reset clears the idle counts, which
+       then hold the gates open until five edges after the partitions leave
+       reset. Clock gating derives the count (two edges needed, eight kept).
+       The top testbench is locked, so a bench beside it checks every gate's
+       rule in every cycle and the edges each gate passes after its last
+       active cycle. Sign-off's mutant check replaces a mutant that changes no
+       output by proof, clock gates aside, so a gate tied open is not a
+       survivor there; the bench beside it is what catches it.
+     - ``make check-clock-gates`` (all six cases; the negative cases
+       gate_status and gate_memory_reset fail on doctored RTL); the gated
+       share of cycles in run 15's record
+   * - CG-4
+     - The memory gate is slower than the buffer it replaced, and the flow
+       hung it on whatever net fed the nearest leaf buffer. In the trial X,
+       banks 0 to 2 hung from the root net (138 to 141 ps) and banks 3 to 7
+       were clocked at 235 to 238 ps against registers at 155 to 192 ps, so
+       X's own clock pins spanned 100.1 ps, all of the 100 ps allowed across
+       the three levels.
+     - high
+     - A memory's gate and a buffer behind it stand at the macro's clock pin,
+       and the tree step moves the gate to the net of the register tree that
+       brings the pin to a set lead on the partition's mean register arrival
+       (20 ps in the lane, 40 ps in X, for hold at the memory inputs), adding
+       delay buffers if even the latest net is early; the step prints each
+       pin's arrival against the mean. Flat skew is measured over every
+       register and macro clock pin.
+     - ``make checks`` (clock tree: skew and insertion, flat, macro pins
+       included); hold at FF in sign-off at every level
+   * - CG-5
+     - The datapath gate adds a stage at the root of the lane's tree. The
+       lane's registers moved from about 149 ps to 207 to 223 ps and its
+       residual files to 248 ps in the trial, past the 230 ps that Clock
+       budget gave a partition, and X and the lane now differ by about 50 ps
+       where the budget asked for 20. The gates' enables had no budget.
+     - medium
+     - Clock budget is derived again with the gate stages (the lane's inner
+       latency, the top's share, and X's pin delayed by the difference of the
+       partitions' views), and states that each gate's enable is timed by
+       sign-off's clock-gating check against the gate's own clock pin.
+     - ``make checks`` (clock tree, insertion at most 595 ps); sign-off's
+       slack at every level
+   * - CG-6
+     - The RTL freeze section gave the release's reason but not that the ECO
+       base changes at every level, X included, whose base had not changed
+       since release 1.1, nor how ECO 1 and ECO 2 are counted again, nor which
+       releases stay buildable.
+     - medium
+     - RTL freeze states that release 2.1 is the frozen base of both ECOs,
+       that X's netlist and all three clock trees change, that both ECOs are
+       made again and counted against it with the same limits, and that
+       releases 1.0 to 2.0 stay buildable from their commits.
+     - run 15: both revisions built from release 2.1 in a clean clone, with
+       each ECO's added and moved cells
+
+Checked and sound, by the review: a beat offered on the first cycle after
+idle is taken at the next edge, and without the beat term seven runs fail;
+with a beat offered in every cycle X's gate never closes and the workload
+keeps 64 on-times a cycle; ENABLE cleared in mid-traffic finishes the window
+inside the eight cycles that the write opens; a stalled source closes X
+after eight quiet cycles with its tile state held; all four lanes' datapath
+gates open and close on the same edges, and a gated lane's spill outputs are
+0; every reset, in idle and in traffic, finds the gates open by the third
+edge; no enable depends on the ring domain; a status read, write or fill
+while gated keeps the lanes clocked until the data is captured; a register
+write while gated reaches X's port registers and ready flag; scan_en opens
+every gate while the wrappers keep the macro enables low; the values that
+gated registers hold are correct while no clock runs; the memory gates'
+enables come from registers; the accept gates' reserve held in the trial
+lane.

@@ -206,8 +206,9 @@ dce_x_eco     PASS     542 s    30 checks
 
 dce_lane_eco and dce_eco cannot take the release bars, which allow nothing
 open; the ECO revision is handed off from this run's routed databases as not
-signed off. Release 1.1 is the base revision at abed4a8, tagged
-``release-1.1``; release 1.0 (c28f5c5) stays as it was.
+signed off. Release 1.1 is the base revision at commit abed4a8; release 1.0 (commit
+c28f5c5) stays as it was. The repository holds no tags: the README names
+each release by its commit.
 
 ``make handoff`` in the same clone then wrote the views of both revisions
 (exit 0, 139 s). Between the revisions, the partitions' LEF abstracts are

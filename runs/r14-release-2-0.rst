@@ -73,8 +73,8 @@ dce           PASS     1,633 s  30 checks, ``record`` equal to the csv
 dce_x         PASS     578 s    29 checks, ``record`` equal to the csv
 ============= ======== ======== ===========================================
 
-dce_x_eco and dce_eco were not run in release mode in this session (X and ECO 2 are byte-identical to release 1.1's, whose dce_x and dce_x_eco passed release mode in run 12; dce_eco has run 14's SIGNOFF PASS only). Release 2.0 is commit 5bde8d6, tagged ``release-2.0``;
-release 1.1 (abed4a8) and 1.0 (c28f5c5) keep their tags.
+dce_x_eco and dce_eco were not run in release mode in this session (X and ECO 2 are byte-identical to release 1.1's, whose dce_x and dce_x_eco passed release mode in run 12; dce_eco has run 14's SIGNOFF PASS only). Release 2.0 is commit 5bde8d6;
+release 1.1 is commit abed4a8 and release 1.0 commit c28f5c5. The repository holds no tags: the README names each release by its commit.
 
 ``make handoff`` in the same clone wrote the views of both revisions (exit
 0, 210 s). Between the revisions, the partitions' LEF abstracts are equal,
