@@ -67,3 +67,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL passes the chain ports straight through"
+
+# POWER
+# Release 2.1's target: at least 20% under release 2.0's 108.0 mW on the same
+# workload (the chip: this level with its partitions).
+[[goal]]
+figure = "power_mw"
+max = 86.4

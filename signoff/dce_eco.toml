@@ -85,3 +85,10 @@ reason = "scan chains are stitched after placement, and the RTL passes the chain
 start = "build/dce/final.v"
 keep = ["ports", "clock_tree"]
 reason = "the ECOs change the partitions alone; the top's database is the base's, copied"
+
+# POWER
+# Release 2.1's target: at least 20% under release 2.0's 108.0 mW on the same
+# workload (the chip: this level with its partitions).
+[[goal]]
+figure = "power_mw"
+max = 86.4

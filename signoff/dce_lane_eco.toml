@@ -66,3 +66,9 @@ max = 300
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# POWER
+# Release 2.1's target: under release 2.0's 16.81 mW on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 16.81

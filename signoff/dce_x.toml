@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# POWER
+# Release 2.1's target: under release 2.0's 36.77 mW on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 36.77

@@ -65,3 +65,9 @@ max = 300
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# POWER
+# Release 2.1's target: under release 2.0's 36.77 mW on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 36.77

@@ -12,3 +12,8 @@ to_ns = 21820.6
 # taken again whenever a partition changes.
 macro_mw.dce_lane = 35.4105
 macro_mw.dce_x = 75.4115
+
+# Release 2.1's bound: at most 1% over release 2.0's 223.59 mW in this window.
+[[goal]]
+figure = "power_mw"
+max = 225.83

@@ -12,3 +12,8 @@ to_ns = 21820.6
 # must be taken again whenever a partition changes.
 macro_mw.dce_lane = 35.4448
 macro_mw.dce_x = 75.4298
+
+# Release 2.1's bound: at most 1% over release 2.0's 223.76 mW in this window.
+[[goal]]
+figure = "power_mw"
+max = 226.0

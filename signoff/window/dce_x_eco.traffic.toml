@@ -6,3 +6,8 @@ name = "dce_x_eco-traffic"
 [power]
 from_ns = 18665.2
 to_ns = 21820.6
+
+# Release 2.1's bound: at most 1% over release 2.0's 75.43 mW in this window.
+[[goal]]
+figure = "power_mw"
+max = 76.18
