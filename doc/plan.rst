@@ -576,9 +576,7 @@ cycles while traffic filled about 11%, and a lane's 4,000 registers and its
 clock tree (2.6 mW of 16.8 mW) ran with them. The requirements ask for clock
 gating everywhere. The RTL gains a clock gate in each SRAM wrapper, the
 lane's datapath gate, and the top's two idle counts that open the partition
-gates. The share stages and the output stage of the top load their data only
-with a row, since the report shows them clocked in every cycle of the
-workload while rows pass in 11% of them. The same release arms the RTL's
+gates. The same release arms the RTL's
 assertions from one module (``check_arm``, a count of reset cycles) in place
 of the four copies of a 16-bit history; synthesis removes either form, as
 nothing but the assertions reads it. The ports, the loop's five edges and
@@ -604,10 +602,24 @@ Clock budget
 ------------
 
 Clock insertion at SS is at most 595 ps from core_clk. Each partition gets
-230 ps inside, with X and the lane within 20 ps of each other, and the top
-gets up to 300 ps to every partition clock pin, balanced. That leaves 65 ps in
-hand. Skew across all levels, macro clock pins included, is at most 100 ps and
-is measured on flat timing. The SRAM clock pins hang on the register tree.
+270 ps inside: the lane's datapath gate adds a stage of about 35 ps at the
+root of its tree, and the memory gates sit at the macros, level with the
+leaf buffers. The lane is therefore later inside than X, by up to 80 ps, and
+the top delays X's clock pin by the difference of the two partitions' views
+(their clock tree latency at SS), so that both partitions' registers are
+clocked together. The top gets up to 300 ps to every partition clock pin.
+That leaves 25 ps in hand. Skew across all levels, macro clock pins
+included, is at most 100 ps and is measured on flat timing.
+
+The SRAM clock pins hang on the register tree behind their gates, each led
+20 ps (lane) or 40 ps (X) ahead of its partition's mean register arrival, so
+that hold at the memory inputs needs few cells while the read data still has
+time. The flow prints each macro pin's arrival against the mean.
+
+Every gate's enable is timed by the clock-gating setup and hold checks
+against the gate's own clock pin, which stands earlier in the tree than the
+registers that launch the enable. X's beat term comes from the raster ports
+within their 425 ps budget and reaches X's gate at the top.
 
 Partition port budgets
 ----------------------

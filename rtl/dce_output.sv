@@ -31,21 +31,13 @@ module dce_output (
     end
   end
 
-  // Without a row the clamped data are 0, so the data register loads once
-  // after the last row and holds its 0 until the next.
-  logic rows_q;
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      rows_q <= 1'b0;
       blank_valid <= 1'b0;
       blank_data <= '0;
     end else begin
-      rows_q <= |ontime_valid;
       blank_valid <= ontime_valid[0];
-      if (|ontime_valid || rows_q) begin
-        blank_data <= clamped;
-      end
+      blank_data <= clamped;
     end
   end
 

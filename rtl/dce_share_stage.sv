@@ -59,18 +59,12 @@ module dce_share_stage (
       share_first <= x_share_first;
       share_last <= x_share_last;
     end
+    share_row <= x_share_row;
+    share_parity <= x_share_parity;
+    share_beam_row <= x_share_beam_row;
+    share_dose <= x_share_dose;
     // Each row takes the setting of the cycle in which it passes here, the same in every lane
     share_refuse <= refuse_spill;
-  end
-
-  // The row's fields are read only with share_valid, so they load only with it.
-  always_ff @(posedge core_clk) begin
-    if (x_share_valid) begin
-      share_row <= x_share_row;
-      share_parity <= x_share_parity;
-      share_beam_row <= x_share_beam_row;
-      share_dose <= x_share_dose;
-    end
   end
 
   // STATUS ACCESS
