@@ -30,11 +30,6 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
-# Hold repair pads no end that already meets the margin: padding had put up
-# to four delay cells on each scan_in path, which the top's scan_in paths had
-# no room for under coupling, and some 500 cells a level for nothing that a
-# check asks for.
-set hold_pad_met 0
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_macro_buffer BUFx12_ASAP7_75t_SL

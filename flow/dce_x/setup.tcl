@@ -27,9 +27,8 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 10
 # Hold repair pads no end that already meets the margin: padding had put up
-# to four delay cells on each scan_in path, which the top's scan_in paths had
-# no room for under coupling, and some 500 cells a level for nothing that a
-# check asks for.
+# to four delay cells on each scan_in path and some 430 cells in all, for
+# nothing that a check asks for.
 set hold_pad_met 0
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
