@@ -19,11 +19,8 @@ set pin_spacing 0.192
 set spill_span 24.0
 
 # PLACEMENT
-# Slack beyond the margins goes for area, to hold the outline's utilization
-# with the clock gates' hold cells.
 set place_density 0.62
 set setup_margin 10
-set slack_for_area 1
 
 # CLOCK
 set clock_wire_layer M5

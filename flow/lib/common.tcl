@@ -71,11 +71,11 @@ set_thread_count $::env(FLOW_THREADS)
 # margin; 0 repairs only ends below it. noise_repair 1 lets design repair
 # buffer long wires against crosstalk noise; 0 leaves electrical repair alone
 # (no limit of the specification or of sign-off bounds crosstalk).
-# slack_for_area 1 lets placement and setup repair give slack beyond their
-# margins for cell area and power.
 set hold_pad_met 1
 set noise_repair 1
-set slack_for_area 0
+# coupled_closure 1, which the crosstalk step sets, lets its repair spend more
+# area on a clock that misses under coupling than the default price allows.
+set coupled_closure 0
 # Crosstalk repair (flow/steps/xtalk.tcl): margins in ps on timing with
 # coupling by timing windows, the most rounds of repair and routing, and hold
 # uncertainties by clock for the repair alone (none: the SDC's).

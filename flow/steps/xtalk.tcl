@@ -78,6 +78,7 @@ report_stage xtalk_coupled
 # Hold repair here mends only ends that miss under coupling: padding ends that
 # meet it would pay for crosstalk twice.
 set hold_pad_met 0
+set coupled_closure 1
 run_router_settings
 
 # A level's setup may give clocks a larger hold uncertainty for this repair
