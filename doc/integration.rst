@@ -53,9 +53,10 @@ software:
 
 * CTRL holds ENABLE as well, so CTRL is written whole: 0x03 runs with
   spill acceptance off, 0x01 with it on.
-* A write takes effect for the rows that X sends from the cycle after the
-  core executes it. Rows sent while the ring access is in flight may take
-  either value, so whole tiles are refused by clearing ENABLE, waiting for
+* A write takes effect at a core_clk edge that the interface specification
+  (Register write timing) gives from the ring edge that takes the write's
+  last byte, 15 or 16 core edges later; one row on ``blank_data`` may take
+  either value. Whole tiles are refused by clearing ENABLE, waiting for
   STATE.IDLE and writing 0x03 (and back with 0x01 in the same way).
 * The core reset clears the bit; the ring reset leaves it. After a core
   reset, or a ring reset in the middle of a CTRL write, software reads CTRL
@@ -78,6 +79,27 @@ ECO          also refused under a weak beamlet with w      the lane's accept-gat
              at position k (ECO 2)                         and pins of the base kept); X as in release 1.1's
                                                            ECO revision; the top's database is the base's
 ============ ============================================= ==================================================
+
+Clock gating (release 2.1)
+--------------------------
+
+Release 2.1 gates the core clock inside the block (the specification, Clock
+gating) and changes no function: ports, frames, registers, latencies and
+throughput are those of release 2.0. For the chip:
+
+* The block draws its clock power mostly while tiles pass. X's clock runs
+  while a beat is offered and ready and for eight cycles after the last
+  activity, the lanes' while rows or status accesses are in flight, each
+  lane's row pipeline while it holds a row, and each SRAM's only in the
+  cycles that access it. ENABLE alone keeps no clock running.
+* Wake-up takes no cycle: a beat offered on the first cycle after idle is
+  taken at the next edge, and ``raster_ready`` holds its value while X's
+  clock is stopped.
+* ``scan_en`` opens every clock gate, so shift clocks every register and
+  macro as before; the SRAM enables stay low during shift and reset.
+* The supply current now follows the traffic more closely: run 15's record
+  gives the power over the traffic window and over the rest of the workload.
+  Static IR drop is judged at the workload's mean power, as before.
 
 The ECO revision
 ----------------
