@@ -114,9 +114,12 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
 
 # One level at a time, partitions first, since the top's check reads their
 # results; the base revision and its own checks, then the ECO revision
-# (eco/eco.mk), whose stages start from the base's routed databases.
-signoff: signoff-base
-	$(MAKE) eco-signoff
+# (eco/eco.mk), whose stages start from the base's routed databases. The ECO
+# revision runs even where an own check of the base failed, so that one make
+# gives every verdict, and the make fails at the end.
+signoff:
+	@status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; \
+	  if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed (see above)"; fi; exit $$status
 
 signoff-base:
 	$(MAKE) signoff-dce_lane

@@ -1,10 +1,11 @@
-Run 15: power recovery (draft)
-==============================
+Run 15: power recovery and release 2.1
+======================================
 
 Release 2.0 draws 108.0 mW over sign-off's workload, and the raster traffic
-that the engine exists for fills only 12% of that workload. The project is
-about to add clock gating. This record holds the baseline that the change
-will be judged against, measured on release 2.0 before any change.
+that the engine exists for fills only 12% of that workload. This record
+holds the baseline measured on release 2.0 before any change, the means
+chosen from it, every layout attempt, and the clean make that gives release
+2.1.
 
 Baseline: release 2.0
 ---------------------
@@ -373,3 +374,109 @@ at most two at a time, then the tops::
 
 The power checks took 392 and 401 s for the lanes, 161 and 153 s for X and
 138 and 139 s for the tops (base and ECO revision).
+
+Means
+-----
+
+The reading gives the means. Sign-off prices a memory at 1.345 pJ a clock
+edge and a still flop at 1.21 fJ, whatever their enables, so only stopped
+clocks save power, and the memories' clocks save most.
+
+* Memory gates (33.2 mW of Liberty power on the memories' clock pins, chip).
+  Each SRAM wrapper gets a clock gate, open with a read or write enable and
+  through its partition's reset. In the RTL's workload run (a probe of our
+  own counting each gate's open cycles) the residual files are clocked in
+  2,938 of 27,464 cycles, the status RAMs in 3,174 and X's banks in 3,350,
+  against 8,571 before.
+* Partition gates (the 4,335 cycles after the traffic with ENABLE set, and
+  X during status loading). X's gate opens on a beat offered and ready and
+  on its own idle count, the lanes' on theirs and on status accesses. In the
+  same run X is clocked in 4,187 cycles and the lanes in 4,562.
+* The lane's datapath gate (1.01 mW a lane of registers clocked without a
+  row, and their clock tree). The row pipeline from c0 on is clocked in
+  3,105 cycles, the port registers and the status store's access side keep
+  the partition clock.
+* Synthesis's clock gating stays as in release 2.0 (registers of 32 bits or
+  more with one enable; 54 gates in X, 11 at the top, the lane's registers
+  have none of that size); every gate's test input is scan_en.
+* Not taken: enables for the top's share stages and output stage (1.57 mW
+  of flops clocked without a row). Tried in the attempts below, they put
+  the share stages behind a synthesis gate whose output came 65 ps after
+  X's launching registers, and the crosstalk bound's hold at FF missed by
+  10 ps; they came out again.
+* Hold cells at their cause. X's hold cells at the SRAM inputs follow the
+  banks' clock arrival: release 2.0 hung the banks on nets that clocked
+  them early, and the first layouts of the gated banks, later than the
+  registers, took 1,163 to 1,333 hold cells. The tree step now leads each
+  macro pin on its partition's mean register arrival (40 ps in X, 20 ps in
+  the lane), and X pads no end that already meets the margin: 733 hold cells.
+  The top's north band was read again at FF: its hold cells (359 in the
+  first top layout of this job) stay, as the band's late clock is the top's
+  own.
+* Area. Power recovery after routing (repair_timing with -recover_power and
+  the repair margins) sized nothing down on the routed lane in a trial on
+  its database, as no path misses: the step was left out. Threshold voltage
+  was not recovered by an own step either (see Not run).
+
+Layout attempts
+---------------
+
+Every layout of this job, in order, on the dev build at 8 threads (X at 6;
+the top at 8), with the lane's utilization as the flow's floorplan check
+reads it and its setup under coupling at the end of its crosstalk step.
+
+==== ============================================ ====== ================ =========================================
+#    change                                       lane   lane coupled     outcome
+                                                  util.  setup (ps)
+==== ============================================ ====== ================ =========================================
+1    RTL gates; macro gate ICGx1 at the pin,      --     --               stopped: ICGx1 drove the two 25 fF clock
+     on the nearest leaf's input net                                      pins of a file at 758 ps slew (334 ps)
+2    gate swapped to ICGx5                        47.6%  -3.1             files 38 ps behind the registers; hold
+                                                                          cells 585 to 1,041 (+31 um2)
+3    power recovery round after routing           47.9%  +2.7             recovery sized nothing; its hold repair
+                                                                          at the margin added 345 cells; dropped
+4    gate ICGx2 + BUFx12; macro pins tuned to     47.4%  -0.1             status RAM first hung on the root net
+     the mean register arrival                                            (50 ps against 230); tuning fixed it
+5    slack for area in placement and repair       47.3%  +1.2             kept for the lane then, -17 um2 of logic
+6    variants of 5: a lower price of period in    47.3%  +0.8, +0.7,      none gained; lead 20: 235 fewer hold
+     area; hold margin 6 ps; memory lead 20 ps           -4.7             cells, 177 more repair buffers
+7    port registers behind the datapath gate,     47.6%  +4.6             600 more repair buffers; reverted
+     opened by share_valid                                                (also design review CG-2)
+8    lanes' own idle count, no settle count,      47.5%  -9.5             lead 0 in a copy: 47.8%
+     tuner with four passes, lead 20
+9    no hold padding of met ends (lane and X)     47.4%  -11.4            flat estimate -20.5 ps in lane 3 and
+                                                                          reserve 98.2 ps
+9b   padding back in the lane (= layout 8)        47.5%  -9.5             with the top laid out again: flat
+                                                                          estimate -16.8 ps (lane 3's dropped-
+                                                                          dose inflow), reserve 99.0 ps
+10   slack for area off in the lane               47.6%  -3.8             plain setup +25.4 ps (was +14.1); flat
+                                                                          estimate -5.0 ps, reserve 100.2 ps
+10b  as 10, coupled setup margin 20 ps (a copy)   47.6%  -4.1             flat estimate -18.0 ps
+11   crosstalk step may spend area on a missed    48.1%  +7.5             flat estimate +12.1 ps, hold +25.8 /
+     clock, price of period 20 (coupled_closure)                          +1.5 ps; reserve 145.3 ps; but the
+                                                                          lane's SLVT share 34.4% (limit 32%)
+12   as 11 without threshold swaps (a copy)       48.2%  -13.3            SLVT 23.3%; not closed
+12b  as 11 with SLVT cells barred (a copy)        48.3%  -7.3             SLVT 21.8%; not closed
+12c  price of period 5 (a copy)                   47.6%  -4.0             SLVT 24.8%; not closed
+13   price of period 10                           47.8%  +1.5             SLVT 29.3%; taken (flat: below)
+==== ============================================ ====== ================ =========================================
+
+X's layouts went from 45.0% (hold cells 1,333, banks late) to 44.4% (733
+hold cells, banks led, no padding of met ends). The crosstalk estimate of
+all levels flat was read with the top laid out on the partitions of layouts
+8, 9, 9b, 10, 10b and 11. After 8 it missed on scan_in[1] into X's chain
+(-66 and -100 ps, a func setup path into an SI pin, now false in func with
+its reason in the top's SDC) and on the share stages' hold in the bound (-10
+ps, from their data enables, taken out). From 9 on it missed on the lanes'
+own paths, the dropped-dose inflow adder of lane 3 above all, by 5 to 20 ps,
+and the accept gates' reserve fell to 98 to 100 ps: the lane's crosstalk
+step ended with setup missed under coupling each time. Two causes were read
+in the logs. Slack for area (layouts 5 to 9) left the lane's paths at the
+margin, and the step's repair stopped early because the default price of
+period in area judged further steps not worth it (RSZ-9933). Layout 11
+took both away and passed the estimate at +12.1 ps, for about 600 repair
+buffers and 0.5 point of the lane's utilization, but its repair had swapped
+so many cells to SLVT that the lane's share rose to 34.4% against the 32%
+limit. Barring the swaps, or SLVT alone, left setup missed under coupling;
+a price of 10 (layout 13) closes the lane under coupling with 29.3% SLVT, and
+is the one that the clean make rebuilds.
