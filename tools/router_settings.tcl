@@ -13,11 +13,11 @@ if {$::hold_pad_met} {
 } else {
   set ::hold_repair_options {-hold_missed_only}
 }
-# coupled_closure 1: set_opt_config -area_per_period 20, so that the crosstalk
+# coupled_closure 1: set_opt_config -area_per_period 10, so that the crosstalk
 # step's repair goes on where the default price (1.2, 3 near the target) had
 # it stop with setup still missed under coupling (RSZ-9933).
 if {$::coupled_closure} {
-  set_opt_config -area_per_period 20
+  set_opt_config -area_per_period 10
 }
 # With noise_repair 1 the router's default stands; the setting is kept in the
 # database, so a level that turns it off does so from its first stage on.
