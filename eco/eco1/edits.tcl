@@ -197,6 +197,22 @@ proc eco1::walk_tree {net sign gates result_var} {
   return $all_gates
 }
 
+# The gate cells that a tree reaches, through pure cells at any depth (the
+# repairs may have put a buffer tree of several levels on an enable)
+proc eco1::reached_gates {tree gates reached_var} {
+  upvar $reached_var reached
+  foreach entry $tree {
+    lassign $entry term sign kind
+    if {$kind eq "gate"} {
+      dict set reached [[$term getInst] getName] 1
+    } elseif {$kind eq "pure"} {
+      set below {}
+      walk_tree [[output_term [$term getInst]] getNet] [expr {$sign * [polarity_of [$term getInst]]}] $gates below
+      reached_gates $below $gates reached
+    }
+  }
+}
+
 # SPARES
 proc eco1::collect_spares {} {
   variable spare_pool {}
@@ -340,20 +356,7 @@ proc eco1::run {} {
     set tree {}
     walk_tree $accept_n -1 $gates tree
     set reached [dict create]
-    foreach entry $tree {
-      lassign $entry term sign kind
-      if {$kind eq "gate"} {
-        dict set reached [[$term getInst] getName] 1
-      } elseif {$kind eq "pure"} {
-        set below {}
-        walk_tree [[output_term [$term getInst]] getNet] [expr {$sign * [polarity_of [$term getInst]]}] $gates below
-        foreach item $below {
-          if {[lindex $item 2] eq "gate"} {
-            dict set reached [[[lindex $item 0] getInst] getName] 1
-          }
-        }
-      }
-    }
+    reached_gates $tree $gates reached
     if {[dict size $reached] != [llength $cells]} {
       error "eco1: position $p: the enable tree reaches [dict size $reached] of [llength $cells] gate cells"
     }
