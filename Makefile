@@ -114,18 +114,15 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
 
 # One level at a time, partitions first, since the top's check reads their
 # results; the base revision and its own checks, then the ECO revision
-# (eco/eco.mk), whose stages start from the base's routed databases. The ECO
-# revision runs even where an own check of the base failed, so that one make
+# (eco/eco.mk), whose stages start from the base's routed databases. Every
+# level and check runs even where one before it failed, so that one make
 # gives every verdict, and the make fails at the end.
 signoff:
 	@status=0; $(MAKE) signoff-base || status=1; $(MAKE) eco-signoff || status=1; \
 	  if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed (see above)"; fi; exit $$status
 
 signoff-base:
-	$(MAKE) signoff-dce_lane
-	$(MAKE) signoff-dce_x
-	$(MAKE) signoff-dce
-	$(MAKE) checks
+	@status=0; for target in signoff-dce_lane signoff-dce_x signoff-dce checks; do $(MAKE) $$target || status=1; done; exit $$status
 
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/equiv.stamp
 

@@ -652,8 +652,8 @@ Hold margins
 
 Hold is checked with 8 ps of uncertainty at every corner. Each level's
 layout repairs hold to 10 ps above that on global-route estimates. At the top
-the repair acts only on ends below the margin; it pads no end that already
-meets it (the partitions keep the router's default, which may pad). Detailed
+and in X the repair acts only on ends below the margin; it pads no end that
+already meets it (the lane keeps the router's default, which may pad). Detailed
 routing and extraction then take up to about 5 ps of the margin (run 7: the
 top's worst end went from +10.2 ps at global route to +4.8 ps extracted).
 

@@ -123,10 +123,11 @@ module clock_gate_tb;
   );
 
   // OPEN REFERENCE
-  // The reference's gates hold their latch at 1, so that GCLK follows CLK.
-  // Their enable ports are left alone, because a force there also forces
-  // the net that drives the port, and with it the reference's own logic.
-  `define HOLD_OPEN(cell) initial force u_ref.cell.u_icg.enable_latched = 1'b1;
+  // Each of the reference's gated clocks is forced to follow the clock in
+  // front of its gate. Their enable ports are left alone, because a force
+  // there also forces the net that drives the port, and with it the
+  // reference's own logic; the gated clock has no other driver.
+  `define HOLD_OPEN(cell) initial force u_ref.cell.gclk = u_ref.cell.clk;
 
   `define HOLD_LANE_OPEN(lane) \
     `HOLD_OPEN(u_lane``lane``_clock_gate) \
@@ -152,30 +153,30 @@ module clock_gate_tb;
   wire [GATES-1:0] dut_gate_out;
   wire [GATES-1:0] ref_gate_out;
 
-  `define TAP_GATE(index, cell) \
-    assign dut_gate_clk[index] = u_dut.cell.CLK; \
-    assign dut_gate_enable[index] = u_dut.cell.ENA; \
-    assign dut_gate_test[index] = u_dut.cell.SE; \
-    assign dut_gate_out[index] = u_dut.cell.GCLK; \
-    assign ref_gate_out[index] = u_ref.cell.GCLK;
+  `define TAP_GATE(index, gate) \
+    assign dut_gate_clk[index] = u_dut.gate.u_icg.CLK; \
+    assign dut_gate_enable[index] = u_dut.gate.u_icg.ENA; \
+    assign dut_gate_test[index] = u_dut.gate.u_icg.SE; \
+    assign dut_gate_out[index] = u_dut.gate.u_icg.GCLK; \
+    assign ref_gate_out[index] = u_ref.gate.gclk;
 
   `define TAP_LANE(lane) \
-    `TAP_GATE(FIRST_LANE + lane, u_lane``lane``_clock_gate.u_icg) \
-    `TAP_GATE(FIRST_DATAPATH + lane, u_lane``lane.u_datapath_gate.u_icg) \
-    `TAP_GATE(FIRST_RESIDUAL + 2 * lane, u_lane``lane.u_residual.g_half[0].u_regfile.u_clock_gate.u_icg) \
-    `TAP_GATE(FIRST_RESIDUAL + 2 * lane + 1, u_lane``lane.u_residual.g_half[1].u_regfile.u_clock_gate.u_icg) \
-    `TAP_GATE(FIRST_STATUS + lane, u_lane``lane.u_status.u_ram.u_clock_gate.u_icg) \
-    `TAP_GATE(FIRST_ACCESS + 2 * lane, u_lane``lane.u_status.u_request_gate.u_icg) \
-    `TAP_GATE(FIRST_ACCESS + 2 * lane + 1, u_lane``lane.u_status.u_read_gate.u_icg)
+    `TAP_GATE(FIRST_LANE + lane, u_lane``lane``_clock_gate) \
+    `TAP_GATE(FIRST_DATAPATH + lane, u_lane``lane.u_datapath_gate) \
+    `TAP_GATE(FIRST_RESIDUAL + 2 * lane, u_lane``lane.u_residual.g_half[0].u_regfile.u_clock_gate) \
+    `TAP_GATE(FIRST_RESIDUAL + 2 * lane + 1, u_lane``lane.u_residual.g_half[1].u_regfile.u_clock_gate) \
+    `TAP_GATE(FIRST_STATUS + lane, u_lane``lane.u_status.u_ram.u_clock_gate) \
+    `TAP_GATE(FIRST_ACCESS + 2 * lane, u_lane``lane.u_status.u_request_gate) \
+    `TAP_GATE(FIRST_ACCESS + 2 * lane + 1, u_lane``lane.u_status.u_read_gate)
 
-  `TAP_GATE(X_GATE, u_x_clock_gate.u_icg)
+  `TAP_GATE(X_GATE, u_x_clock_gate)
   `TAP_LANE(0)
   `TAP_LANE(1)
   `TAP_LANE(2)
   `TAP_LANE(3)
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_tap
-    `TAP_GATE(FIRST_BANK + bank, u_x.u_banks.g_bank[bank].u_bank.u_clock_gate.u_icg)
+    `TAP_GATE(FIRST_BANK + bank, u_x.u_banks.g_bank[bank].u_bank.u_clock_gate)
   end
 
   function automatic string gate_name(input int index);
@@ -1198,6 +1199,7 @@ module clock_gate_tb;
     $display("gate case %s: %0d core cycles, %0d blank rows, %0d windows, %0d tiles", test_name, core_cycle,
              rows_seen, windows_seen, tiles_taken);
     $display("GATE PASS %s", test_name);
+    $display("BENCH PASS");
     $finish;
   end
 
