@@ -51,13 +51,6 @@ set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_outside -max 425 $core_chains_in
 set_input_delay {*}$core_outside -min 0 $core_chains_in
-# In func, scan_en holds every scan flop on its D input (the SDFH cell's QN is
-# the complement of SE ? SI : D), and the core chains' inputs load only the
-# first flops' SI pins, so their setup paths end at no data that a register
-# takes. Shift times them at 100 MHz, and hold stays timed in both modes.
-if {$scan_enable == 0} {
-  set_false_path -setup -from $core_chains_in
-}
 set_output_delay {*}$core_outside -max 380 $core_chains_out
 set_output_delay {*}$core_outside -min 0 $core_chains_out
 set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[4]}]

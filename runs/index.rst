@@ -67,4 +67,9 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 14    dce_lane_eco  sign-off  +33.3        0         +10.7             0     3,625
 14    dce_x_eco     sign-off  +33.8        0         +5.1              0     1,674
 14    dce_eco       sign-off  +127.6       0         +12.7             0     1,241
+15    dce_lane      xtalk     +1.5 (own)   0         +10.1             0                   `power recovery, release 2.1 <r15-power-recovery.rst>`_
+15    dce_lane      sign-off  +35.5        0         +9.1              0     3,665         (OPEN: mutants 24 of 30)
+15    dce_x         sign-off  +30.3        0         +10.6             0     1,688
+15    dce           sign-off  +97.3        0         +9.2              0     1,348         (FAIL: crossings)
+15    dce_lane_eco  sign-off                                                              (FAIL: equiv, position 14)
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================

@@ -410,9 +410,10 @@ clocks save power, and the memories' clocks save most.
   registers, took 1,163 to 1,333 hold cells. The tree step now leads each
   macro pin on its partition's mean register arrival (40 ps in X, 20 ps in
   the lane), and X pads no end that already meets the margin: 733 hold cells.
-  The top's north band was read again at FF: its hold cells (359 in the
-  first top layout of this job) stay, as the band's late clock is the top's
-  own.
+  The top's hold cells were counted again and not analysed: they rose from
+  261 to 503 (the top's north band's late clock at FF is the cause listed
+  since release 1.1; the partitions' later clock pins are a likely second
+  one, not checked).
 * Area. Power recovery after routing (repair_timing with -recover_power and
   the repair margins) sized nothing down on the routed lane in a trial on
   its database, as no path misses: the step was left out. Threshold voltage
@@ -480,3 +481,120 @@ so many cells to SLVT that the lane's share rose to 34.4% against the 32%
 limit. Barring the swaps, or SLVT alone, left setup missed under coupling;
 a price of 10 (layout 13) closes the lane under coupling with 29.3% SLVT, and
 is the one that the clean make rebuilds.
+
+The clean make
+--------------
+
+``make signoff`` ran in a clean clone at commit eae417d with an empty build
+folder, as run 14 did (``SIGNOFF_ARGS="--record -j 8"``; excerpts in
+``excerpts/run15/``). Two clean makes before it were stopped: the first at
+f01f506's parent, when its lane's SLVT share was found at 34.4%, and the
+second at f01f506, whose lane sign-off failed on its mutants and whose make
+then stopped before X and the top, so that the ECO revision could not start.
+``make signoff`` now runs every level and check even after a failure.
+
+Verdicts:
+
+============= ======= ========================================================
+configuration verdict cause
+============= ======= ========================================================
+dce_lane      OPEN    mutants 24 of 30 (bar 26): the pending row
+dce_x         PASS
+dce           FAIL    crossings: the func false path on the core chains'
+                      inputs made sign-off read scan_in[3] as asynchronous;
+                      mutants 25 of 30 and levels open on their rows
+dce_lane_eco  FAIL    equiv: 19 registers of position 14 differ (below)
+dce_x_eco     (below)
+dce_eco       (below)
+============= ======= ========================================================
+
+The false path was added to the top's constraints in this job for the
+crosstalk estimate (scan_in[1] into X's chain, a setup path into an SI pin in
+func). It is taken out again after the run, and that change has not been
+run: the top's crossings check passed in run 14 without it.
+
+ECO 1's equivalence failure. The lane's layout repair rebuilt one bit of
+position 14's slot gate, ``accept && crossing[6]``, into a cell of its own
+(``remap2627``, an AOI21 that reads ``accept_q`` and the port bit directly),
+beside the gate cell. ECO 1 moves the gate cells' enables onto its decode and
+leaves every other load of the accept register on the base's accept, as the
+RTL patch does, so the rebuilt bit keeps the base's function and position
+14's balance and limited sums differ from the patched synthesis. The accept
+gate check of the base passed, since the gate cell is still there and read.
+The cause is the repair's rebuilding of logic cones across the accept gate
+(its ``-skip_remap`` option is set only in the crosstalk step); the fix, to
+keep the gate cells' fan-out from being rebuilt, is not made in this job.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Base revision, release 2.0 (run 14) and release 2.1 (run 15), from
+sign-off's reports and ``scripts/cell_census.py`` on the final netlists
+(registers gated: those whose clock pin is reached from a clock gate through
+buffers and inverters alone):
+
+=========================== ================= ================= ================= ================= ================= =================
+figure                      lane 2.0          lane 2.1          X 2.0             X 2.1             top 2.0           top 2.1
+=========================== ================= ================= ================= ================= ================= =================
+placed cells                25,035            25,585            10,591            10,650            8,632             9,638
+cell area (um2)             3,617.9           3,665.4            1,672.2           1,687.8            1,240.6           1,348.0
+utilization                 47.37%            47.76%            44.23%            44.41%            --                --
+registers gated             76 of 4,001       3,859 of 4,001    1,662 of 2,322    1,662 of 2,322    192 of 2,008      192 of 2,016
+                            (1.9%)            (96.5%)           (71.6%)           (71.6%)           (9.6%)            (9.5%)
+clock gates                 3                 7                 54                62                11                11
+clock tree buffers          185               272               186               184               186               170
+hold cells                  585               525               659               733               261               503
+RVT / LVT / SLVT            52.7 / 24.6 /     50.0 / 20.7 /     88.7 / 0.2 /      88.3 / 0.4 /      91.2 / 3.8 /      85.0 / 3.4 /
+                            22.7%             29.3%             11.1%             11.3%             5.0%              11.6%
+power, whole (mW)           16.81             12.48             36.77             27.87             108.02 (chip)     81.85 (chip)
+power, traffic window (mW)  35.41             33.21             75.41             75.29             223.59 (chip)     215.03 (chip)
+power, setup and idle (mW)  14.23             9.60              31.41             21.29              91.99             63.37
+setup at SS (ps)            +33.9             +35.5             +33.0             +30.3             +127.6            +97.3
+hold at FF (ps)             +10.7             +9.1              +5.1              +10.6             +12.7             +9.2
+=========================== ================= ================= ================= ================= ================= =================
+
+By group (whole workload / traffic window, mW, one lane; ``power_groups.py``
+on run 15's tables, against the baseline's):
+
+================================ ================= =================
+group                            release 2.0       release 2.1
+================================ ================= =================
+stated memory power              9.000 / 9.000     9.000 / 9.000
+residual files (Liberty)         3.820 / 11.681    1.482 / 10.213
+status RAM (Liberty)             1.023 / 3.015     0.463 / 2.780
+registers g_position             1.086 / 3.944     0.481 / 3.726
+clock tree                       0.784 / 2.504     0.288 / 2.192
+logic from synthesis             0.339 / 2.335     0.369 / 2.442
+================================ ================= =================
+
+X's banks fell from 15.36 to 6.69 mW over the whole workload (47.38 to 47.14
+mW in the traffic window), its clock tree from 0.35 to 0.22 mW. The top's own
+cells draw 4.07 mW against 4.00: its registers and tree were not gated in
+this release.
+
+The traffic window's power fell at every level, so no gate costs power while
+tiles pass. The gated share of cycles in the workload (the RTL's run, a probe
+of our own): X is clocked in 4,187 of 27,464 cycles and the lanes in 4,562
+(8,571 before), each lane's pipeline in 3,105, the residual files in 2,938,
+the status RAMs in 3,174 and X's banks in 3,350.
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+* Release mode (``signoff run --release``) was not run for any
+  configuration, and ``make handoff`` was not run, for lack of time after
+  the clean make.
+* The lane's utilization (47.76% against 47.0%), the crosstalk estimate
+  (-12.5 ps) and the mutant bars of the lane and the top (24 and 25 of 30)
+  are not met; ``signoff/pending`` gives each one's cause and attempts.
+* The top's crossings failure and ECO 1's equivalence failure are faults of
+  this job, described above; the first is mended after the run and not
+  rerun, the second is not mended.
+* The partitions' traffic-window runs are ``--only power`` on the same
+  layouts as the clean make (the lane's and X's final DEFs are equal to the
+  dev build's, byte for byte); the window configurations include the
+  whole-workload power goal, which a window's power fails, so their goals
+  check says nothing.
+* Threshold voltage was not recovered by a step of its own, and power
+  recovery after routing sized nothing down.
+* The top's doubled hold cells (261 to 503) were counted and not analysed.

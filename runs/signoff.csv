@@ -2,19 +2,19 @@ name,figure,value
 dce,bench_ontimes_per_cycle,64
 dce,bench_traffic_end_ns,21820.5
 dce,bench_traffic_start_ns,18924.6
-dce,cell_area_um2,1240.64
+dce,cell_area_um2,1348.04
 dce,core_area_um2,92527.1
 dce,die_area_um2,95446.8
-dce,excepted_endpoints,128
-dce,exceptions,9
-dce,hold_slack_ns,0.01271
+dce,excepted_endpoints,132
+dce,exceptions,10
+dce,hold_slack_ns,0.009194
 dce,max_delays_ns,10.943
 dce,period_ns,0.943
-dce,power_mw,108.02
-dce,setup_slack_ns,0.127606
-dce,synth_cells,5133
-dce,timed_endpoints,10926
-dce,wire_length_um,273033
+dce,power_mw,81.8468
+dce,setup_slack_ns,0.097269
+dce,synth_cells,5157
+dce,timed_endpoints,10954
+dce,wire_length_um,278976
 dce_eco,bench_ontimes_per_cycle,64
 dce_eco,bench_traffic_end_ns,21820.5
 dce_eco,bench_traffic_start_ns,18924.6
@@ -34,18 +34,18 @@ dce_eco,wire_length_um,273033
 dce_lane,bench_ontimes_per_cycle,64
 dce_lane,bench_traffic_end_ns,21820.5
 dce_lane,bench_traffic_start_ns,18924.6
-dce_lane,cell_area_um2,3617.92
+dce_lane,cell_area_um2,3665.44
 dce_lane,core_area_um2,12214.5
 dce_lane,die_area_um2,12720.3
 dce_lane,excepted_endpoints,0
 dce_lane,exceptions,1
-dce_lane,hold_slack_ns,0.010671
+dce_lane,hold_slack_ns,0.009059
 dce_lane,period_ns,0.943
-dce_lane,power_mw,16.8124
-dce_lane,setup_slack_ns,0.033879
-dce_lane,synth_cells,22586
-dce_lane,timed_endpoints,17216
-dce_lane,wire_length_um,141506
+dce_lane,power_mw,12.475
+dce_lane,setup_slack_ns,0.035472
+dce_lane,synth_cells,22722
+dce_lane,timed_endpoints,17224
+dce_lane,wire_length_um,141238
 dce_lane_eco,bench_ontimes_per_cycle,64
 dce_lane_eco,bench_traffic_end_ns,21820.5
 dce_lane_eco,bench_traffic_start_ns,18924.6
@@ -64,18 +64,18 @@ dce_lane_eco,wire_length_um,142292
 dce_x,bench_ontimes_per_cycle,64
 dce_x,bench_traffic_end_ns,21820.5
 dce_x,bench_traffic_start_ns,18924.6
-dce_x,cell_area_um2,1672.19
+dce_x,cell_area_um2,1687.82
 dce_x,core_area_um2,8981.28
 dce_x,die_area_um2,9395.35
 dce_x,excepted_endpoints,0
 dce_x,exceptions,1
-dce_x,hold_slack_ns,0.005099
+dce_x,hold_slack_ns,0.010639
 dce_x,period_ns,0.943
-dce_x,power_mw,36.7738
-dce_x,setup_slack_ns,0.033001
-dce_x,synth_cells,8436
-dce_x,timed_endpoints,12618
-dce_x,wire_length_um,97425.7
+dce_x,power_mw,27.873
+dce_x,setup_slack_ns,0.030312
+dce_x,synth_cells,8305
+dce_x,timed_endpoints,12634
+dce_x,wire_length_um,99484.5
 dce_x_eco,bench_ontimes_per_cycle,64
 dce_x_eco,bench_traffic_end_ns,21820.5
 dce_x_eco,bench_traffic_start_ns,18924.6
