@@ -85,7 +85,8 @@ Clock gating (release 2.1)
 
 Release 2.1 gates the core clock inside the block (the specification, Clock
 gating) and changes no function: ports, frames, registers, latencies and
-throughput are those of release 2.0. For the chip:
+throughput are those of release 2.0. It is built but not signed off (the
+README's status); release 2.0 stays the one to integrate. For the chip:
 
 * The block draws its clock power mostly while tiles pass. X's clock runs
   while a beat is offered and ready and for eight cycles after the last
