@@ -503,10 +503,19 @@ dce_x         PASS
 dce           FAIL    crossings: the func false path on the core chains'
                       inputs made sign-off read scan_in[3] as asynchronous;
                       mutants 25 of 30 and levels open on their rows
-dce_lane_eco  FAIL    equiv: 19 registers of position 14 differ (below)
-dce_x_eco     (below)
-dce_eco       (below)
+dce_lane_eco  FAIL    equiv: 19 registers of position 14 differ (below); rtl,
+                      and gatesim on the routed netlist (stagger1, trims,
+                      core_reset: a blank row one step off), from the same
+                      fault; mutants open on their row; goals pass (56 cells
+                      added, 14 spares connected, none moved)
+dce_x_eco     --      not run by the make, whose ECO recipe stops at the first
+                      failed level (run by hand in the same clone afterwards; still running when this record was written)
+dce_eco       --      not run: the ECO top was not laid out again
 ============= ======= ========================================================
+
+The make ended with exit 2 after 4,418 s. The base's own checks all passed
+but the crosstalk estimate; the ECO revision's own checks, its register
+proof and its crosstalk checks did not run.
 
 The false path was added to the top's constraints in this job for the
 crosstalk estimate (scan_in[1] into X's chain, a setup path into an SI pin in
@@ -598,3 +607,10 @@ Not run or not met
 * Threshold voltage was not recovered by a step of its own, and power
   recovery after routing sized nothing down.
 * The top's doubled hold cells (261 to 503) were counted and not analysed.
+* CI (``.ci/run`` in a fresh clone at commit 4397151, empty HOME) failed
+  after 840 s: the project's own equivalence proof of the lane's placed
+  netlist (``make equiv-dce_lane`` on place.v) ended INCONCLUSIVE (exit 2),
+  with points at the residual files' write-data pins reported different and
+  no trace to a port; sign-off's equivalence check of the same lane passed
+  in the clean make. The proof's job was not changed for the gated clocks;
+  that is open.
