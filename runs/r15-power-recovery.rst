@@ -508,8 +508,12 @@ dce_lane_eco  FAIL    equiv: 19 registers of position 14 differ (below); rtl,
                       core_reset: a blank row one step off), from the same
                       fault; mutants open on their row; goals pass (56 cells
                       added, 14 spares connected, none moved)
-dce_x_eco     --      not run by the make, whose ECO recipe stops at the first
-                      failed level (run by hand in the same clone afterwards; still running when this record was written)
+dce_x_eco     FAIL    not run by the make, whose ECO recipe stops at the first
+                      failed level; run by hand in the same clone afterwards
+                      (557 s) without --record, so its record check compared
+                      the figures with release 2.0's row and failed on power
+                      (27.88 mW against 36.78) and wire length; the other 29
+                      checks passed
 dce_eco       --      not run: the ECO top was not laid out again
 ============= ======= ========================================================
 
