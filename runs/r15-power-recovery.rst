@@ -616,5 +616,7 @@ Not run or not met
   netlist (``make equiv-dce_lane`` on place.v) ended INCONCLUSIVE (exit 2),
   with points at the residual files' write-data pins reported different and
   no trace to a port; sign-off's equivalence check of the same lane passed
-  in the clean make. The proof's job was not changed for the gated clocks;
-  that is open.
+  in the clean make. The same proof of the dev build's routed lane ends the
+  same way (430 s), and with the core reset named in its job (held for four
+  ticks) it used up its search budget at 1,478 s, still inconclusive. The
+  proof's job is not changed; that is open.
