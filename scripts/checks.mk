@@ -350,8 +350,7 @@ check-ring-write:
 # each case. The testbench drives a second copy of dce whose gates are forced
 # open and compares the top's outputs and every partition port with it in
 # every cycle, while it watches each gate's enable and GCLK. A case passes
-# when the simulator exits 0 and the log ends in the case's own pass line and
-# BENCH PASS, the line that sign-off's extra bench reads.
+# when the simulator exits 0 and the log ends in the case's own pass line.
 # The report lists the edges that each kind of gate passed after its last
 # active cycle, where a case measures them.
 # The check passes only when every case of this list passed and the list
@@ -368,8 +367,7 @@ check-clock-gates:
 	for case in $(clock_gate_cases); do \
 	  log=$(CHECKS)/clock_gates/$$case.log; start=$$(date +%s); \
 	  $(call clock_gate_run,$$case) > $$log 2>&1; sim=$$?; seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$sim -eq 0 ] && [ "$$(tail -2 $$log | head -1)" = "GATE PASS $$case" ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] \
-	    && ! grep -q 'GATE FAIL' $$log; then \
+	  if [ $$sim -eq 0 ] && [ "$$(tail -1 $$log)" = "GATE PASS $$case" ] && ! grep -q 'GATE FAIL' $$log; then \
 	    echo "  pass  $$case ($$(sed -n "s/^gate case $$case: //p" $$log), $$seconds s)"; \
 	    sed -n 's/^settle /        settle /p' $$log; \
 	  else \

@@ -1199,7 +1199,6 @@ module clock_gate_tb;
     $display("gate case %s: %0d core cycles, %0d blank rows, %0d windows, %0d tiles", test_name, core_cycle,
              rows_seen, windows_seen, tiles_taken);
     $display("GATE PASS %s", test_name);
-    $display("BENCH PASS");
     $finish;
   end
 
