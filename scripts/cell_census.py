@@ -7,9 +7,8 @@ import re
 import sys
 
 import netlist
+from slvt_share import FLAVOUR, PHYSICAL
 
-FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
