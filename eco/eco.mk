@@ -244,13 +244,18 @@ checks-eco-run:
 
 # SIGN-OFF OF THE REVISION
 # One configuration at a time, partitions first, since the top's check reads
-# their results.
+# their results. The layouts come first and stop the revision if they fail;
+# after them every run and check goes on where one before it failed, and the
+# target fails at the end.
+eco_signoff_run = signoff run signoff/$(1).toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
+
 eco-signoff:
 	$(MAKE) eco-tree eco-synth-dce_lane eco-synth-dce_x eco-layout-dce_lane eco-layout-dce_x
-	signoff run signoff/dce_lane_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
-	$(MAKE) eco-register-proof-dce_lane
-	signoff run signoff/dce_x_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
-	$(MAKE) eco-layout-dce
-	signoff run signoff/dce_eco.toml -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS)
-	$(MAKE) eco-checks
-	$(MAKE) eco-check-crosstalk
+	@status=0; \
+	$(call eco_signoff_run,dce_lane_eco) || status=1; \
+	$(MAKE) eco-register-proof-dce_lane || status=1; \
+	$(call eco_signoff_run,dce_x_eco) || status=1; \
+	$(MAKE) eco-layout-dce && { $(call eco_signoff_run,dce_eco) || status=1; } || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-check-crosstalk || status=1; \
+	exit $$status

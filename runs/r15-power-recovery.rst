@@ -519,7 +519,9 @@ dce_eco       --      not run: the ECO top was not laid out again
 
 The make ended with exit 2 after 4,418 s. The base's own checks all passed
 but the crosstalk estimate; the ECO revision's own checks, its register
-proof and its crosstalk checks did not run.
+proof and its crosstalk checks did not run. After the run the ECO recipe
+(``eco-signoff``) was changed to go on past a failed run or check, as
+``signoff-base`` already did, and to fail at the end; that has not been run.
 
 The false path was added to the top's constraints in this job for the
 crosstalk estimate (scan_in[1] into X's chain, a setup path into an SI pin in
