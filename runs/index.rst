@@ -71,5 +71,6 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 15    dce_lane      sign-off  +35.5        0         +9.1              0     3,665         (OPEN: mutants 24 of 30)
 15    dce_x         sign-off  +30.3        0         +10.6             0     1,688
 15    dce           sign-off  +97.3        0         +9.2              0     1,348         (FAIL: crossings)
-15    dce_lane_eco  sign-off                                                              (FAIL: equiv, position 14)
+15    dce_lane_eco  sign-off  +35.4        0         +9.1              0     3,671         (FAIL: equiv, position 14)
+15    dce_x_eco     sign-off  +30.2        0         +10.6             0     1,690         (by hand after the make; FAIL: record only)
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
