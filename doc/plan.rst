@@ -695,7 +695,13 @@ ECO provisions
   accept decode and nothing else: it builds accept_q && (state != weak ||
   w[7]) from spare gates, a few cells a position, and moves the gates'
   enables onto it. It needs no flop, and the 100 ps held in the stage covers
-  the decode.
+  the decode. The layout keeps the gate cells and the nets that they drive
+  as synthesized, from the floorplan on. In run 15 a timing repair at the
+  clock tree stage rebuilt a cone behind one slot gate bit from the gate's
+  own inputs, so that a new cell read the accept register beside the gate
+  and ECO 1 did not reach it. Every stage of the lane now checks that each
+  accept register's tree drives the gate cells, its own buffers and scan
+  inputs, and nothing else.
 * ECO 2 (X). The remainder select is a per-position constant in the splitter.
   New flops join existing clock leaves and scan chains. ECO 2 needs no
   flops: the share of position k, floor(d / 4) + (p == k mod 4 ? d mod 4 :

@@ -46,3 +46,8 @@ set clock_layers M4-M6
 # path through an accept gate's enable, for ECO 1's decode: in the base these
 # are the paths from each position's accept register.
 set setup_reserves {core_clk {g_position[*].u_phase1.accept_q*} 100}
+# ECO 1 edits the accept gates by name: their cells and output nets stay as
+# synthesized, and their enable registers' trees drive nothing else.
+# The database writes the brackets of these names with a backslash.
+set kept_cells {{^g_position\\?\[[0-9]+\\?\]\.u_phase2\.(u_own_gate|g_slot_gate\.u_slot_gate)\.}}
+set kept_enables {{^g_position\\?\[[0-9]+\\?\]\.u_phase1\.accept_q}}

@@ -83,6 +83,10 @@ set xtalk_setup_margin 10
 set xtalk_hold_margin 10
 set xtalk_rounds 5
 set xtalk_hold_uncertainty {}
+# Cells that a later ECO edits by name, and the registers whose output trees
+# drive them (see KEPT CELLS below): none unless the level's setup names them.
+set kept_cells {}
+set kept_enables {}
 source [file join $flow_root $::env(FLOW_LEVEL) setup.tcl]
 
 # ROUTER SETTINGS
@@ -190,6 +194,7 @@ proc checked_query {query args} {
 
 proc save_stage {stage {def 0}} {
   set build $::env(FLOW_BUILD)
+  check_kept_cells
   write_db [file join $build $stage.odb]
   if {$def} {
     write_def [file join $build $stage.def]
@@ -335,4 +340,143 @@ proc report_stage {stage} {
   report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > [file join $dir $stage.hold.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $dir $stage.electrical.rpt]
   report_checks -path_delay max -corner ss -digits 1
+}
+
+# KEPT CELLS
+# Cells that a later ECO edits by name (the lane's accept gates) stay as
+# synthesis wrote them. keep_cells marks them and the nets that they drive
+# dont_touch once the netlist is read, so that no repair sizes them, rebuilds
+# them, or takes a load off their outputs and rebuilds its cone from their
+# inputs: the last is what one repair did in the lane, where a copy of one
+# gate bit read the enable register directly and no ECO of the gates reached
+# it. kept_cells holds regular expressions of instance names; kept_enables
+# those of the registers whose output tree drives the kept cells.
+proc kept_cell_instances {} {
+  set found {}
+  if {[llength $::kept_cells] == 0} {
+    return $found
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $::kept_cells {
+      if {[regexp -- $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc keep_cells {} {
+  if {[llength $::kept_cells] == 0} {
+    return
+  }
+  set cells [kept_cell_instances]
+  if {[llength $cells] == 0} {
+    error "keep_cells: no instance matches kept_cells"
+  }
+  set nets 0
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        [$term getNet] setDoNotTouch 1
+        incr nets
+      }
+    }
+  }
+  puts "keep_cells: [llength $cells] cells and $nets nets they drive kept as synthesized"
+}
+
+# Every kept cell stays dont_touch, and every load of a kept enable's output
+# tree is a kept cell, a buffer, delay cell or inverter of the tree, or a
+# register's scan input. check_kept_cells stops the stage otherwise, and
+# save_stage runs it.
+proc kept_tree_loads {net visited_name} {
+  upvar 1 $visited_name visited
+  set bad {}
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[dict exists $visited kept $name]} {
+      incr count
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[dict exists $visited tree $name]} {
+        continue
+      }
+      dict set visited tree $name 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lassign [kept_tree_loads [$out getNet] visited] more more_bad
+          incr count $more
+          lappend bad {*}$more_bad
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      if {$pin ne "SI"} {
+        lappend bad "$name/$pin ($master)"
+      }
+    } else {
+      lappend bad "$name/$pin ($master)"
+    }
+  }
+  return [list $count $bad]
+}
+
+proc check_kept_cells {} {
+  if {[llength $::kept_cells] == 0} {
+    return
+  }
+  set visited [dict create kept {} tree {}]
+  set cells [kept_cell_instances]
+  foreach inst $cells {
+    if {![$inst isDoNotTouch]} {
+      error "check_kept_cells: [$inst getName] is no longer dont_touch"
+    }
+    dict set visited kept [$inst getName] 1
+  }
+  set registers 0
+  set reached 0
+  set bad {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [$inst getName]
+    set match 0
+    foreach pattern $::kept_enables {
+      if {[regexp -- $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    incr registers
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lassign [kept_tree_loads [$term getNet] visited] count more_bad
+        incr reached $count
+        lappend bad {*}$more_bad
+      }
+    }
+  }
+  if {$registers == 0 && [llength $::kept_enables] > 0} {
+    error "check_kept_cells: no register matches kept_enables"
+  }
+  if {[llength $bad] > 0} {
+    error "check_kept_cells: the kept enables' trees drive [llength $bad] other loads: [lrange $bad 0 9]"
+  }
+  if {$registers == 0} {
+    puts "check_kept_cells: [llength $cells] kept cells dont_touch"
+  } else {
+    puts "check_kept_cells: [llength $cells] kept cells dont_touch; $registers enable registers reach $reached kept-cell pins and nothing else but their trees and scan inputs"
+  }
 }

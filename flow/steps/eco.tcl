@@ -45,7 +45,16 @@ set ::eco_new_cells {}
 set ::eco_spare_cells {}
 set ::eco_removed_cells {}
 global_route -start_incremental
+# The kept cells (flow/lib/common.tcl, KEPT CELLS) are free while the edits
+# run, as an ECO may rewire them, and kept again after. Their enables' trees
+# then drive the ECO's decode by design, which the revision's equivalence
+# proofs judge, so the stage does not check those trees.
+foreach inst [kept_cell_instances] {
+  $inst setDoNotTouch 0
+}
 source $::env(FLOW_ECO_EDITS)
+keep_cells
+set kept_enables {}
 foreach name [concat $::eco_new_cells $::eco_spare_cells] {
   if {[$block findInst $name] eq "NULL"} {
     error "eco: the edits name no instance $name"
