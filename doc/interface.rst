@@ -283,6 +283,11 @@ unexpected beat that is a tile start                the open tile is abandoned a
 unexpected beat that is not a tile start            discarded, counted, ERROR.TAG; discard until a start
 core reset at any cycle of a ring access            the access completes once, with the error flag if the
                                                     reset met it; registers are cleared
+core reset during a status command                  its entry (for a fill, every entry of its row) is
+                                                    either as it was or as the command writes it, and no
+                                                    other entry changes. The error flag does not tell
+                                                    which, as a reset late in the command can find the
+                                                    entry written. Software reads the entry again
 ring reset at any cycle of a ring access            the access is done at most once; its response is lost
 both resets together                                every register cleared; the handshake idle once both
                                                     clocks run

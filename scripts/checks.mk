@@ -6,11 +6,11 @@ checks_platform = $(FLOW_HOME)/platforms/asap7
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-crosstalk check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
-.PHONY: check-accept-gate check-accept-gate-eco check-clock-gates check-ring-write
+.PHONY: check-accept-gate check-accept-gate-eco check-clock-gates check-ring-write check-idle-reset
 .SECONDEXPANSION:
 
 checks:
-	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate check-clock-gates check-ring-write; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate check-clock-gates check-ring-write check-idle-reset; do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # LEVELS
@@ -344,6 +344,30 @@ check-ring-write:
 	  grep '^ring-write:' $(CHECKS)/ring_write/sim.log; echo "simulator exit status $$status"; \
 	  if [ $$status -eq 0 ] && grep -qx 'RING-WRITE PASS' $(CHECKS)/ring_write/sim.log; then echo PASS; else echo FAIL; fi; \
 	} | tee $(CHECKS)/ring-write.rpt; tail -1 $(CHECKS)/ring-write.rpt | grep -qx PASS
+
+# IDLE AND RESETS
+# The chip through its ports alone (tb/idle_reset_tb.sv), against the
+# testbench's own model of each row, with four dead beamlets: blank_data
+# while no row is sent, EDGE_LOSS and DROPPED across idle periods and status
+# accesses, a core reset in traffic and in each cycle of a status command,
+# and what every register reads after it. A run passes when the simulator
+# exits 0 and the log ends in BENCH PASS with no BENCH FAIL.
+idle_reset_runs := idle traffic_reset status_reset
+idle_reset_files = $(check_rtl) $(macro_models) tb/idle_reset_tb.sv
+
+.PHONY: check-idle-reset
+
+check-idle-reset:
+	@rm -rf $(CHECKS)/idle_reset $(CHECKS)/idle-reset.rpt && mkdir -p $(CHECKS)/idle_reset
+	@{ echo "idle periods and core resets of the dce RTL against the testbench's row model"; \
+	for run in $(idle_reset_runs); do \
+	  log=$(CHECKS)/idle_reset/$$run.log; \
+	  timeout $(CHECKS_TIMEOUT) $(call simulate,idle_reset_tb,1,--timescale $(bench_timescale) +test=$$run +period_ns=$(bench_period),$(idle_reset_files)) \
+	    > $$log 2>&1; sim=$$?; \
+	  if [ $$sim -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "  pass  $$run"; else echo "  FAIL  $$run (exit $$sim, $$log) $$(grep -m1 'BENCH FAIL' $$log)"; fi; \
+	done; \
+	} | tee $(CHECKS)/idle-reset.rpt; ! grep -q FAIL $(CHECKS)/idle-reset.rpt && echo PASS | tee -a $(CHECKS)/idle-reset.rpt
 
 # CLOCK GATES
 # The clock gates' conditions on the RTL (tb/clock_gate_tb.sv), one run for

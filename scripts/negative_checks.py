@@ -192,6 +192,9 @@ def main():
     doctor("rtl/ram_regfile.sv", gate_regfile, r"(\.enable\s*\(ren \| wen) \| ~rst_n\)", r"\1)")
     memory_reset_rtl = " ".join(gate_regfile if path == "rtl/ram_regfile.sv" else path for path in files)
     gates = "clock-gates.rpt"
+    busy_dropped = os.path.join(folder, "dce_lane_dropped_busy.sv")
+    doctor("rtl/dce_lane_dropped.sv", busy_dropped, r"valid_c4 \|\| valid_c5 \|\| valid_c6", "valid_c4 || valid_c5 || 1'b1", count=1)
+    busy_rtl = " ".join(busy_dropped if path == "rtl/dce_lane_dropped.sv" else path for path in files)
 
     # DOCTORED LANE NETLISTS: THE ACCEPT GATE
     # The structure in the synthesized and the routed netlist, base and ECO 1.
@@ -242,6 +245,8 @@ def main():
         ("gate_memory_reset", lambda: run("gate_memory_reset", folder, arguments.makefile, "check-clock-gates",
                                           common + [f"CHECKS_RTL={memory_reset_rtl}"],
                                           (gates, r"FAIL  idle_wake .*u_bank\.u_clock_gate held back an edge in its partition's reset"))),
+        ("lane_busy", lambda: run("lane_busy", folder, arguments.makefile, "check-idle-reset",
+                                  common + [f"CHECKS_RTL={busy_rtl}"], ("idle-reset.rpt", r"FAIL  idle .*register 03"))),
         ("gate_tied_synth", lambda: run("gate_tied_synth", folder, arguments.makefile, "check-accept-gate",
                                         common + [f"CHECKS_SYNTH_dce_lane={tied_synth}"], (gate, r"is tied to 0"))),
         ("gate_tied", lambda: run("gate_tied", folder, arguments.makefile, "check-accept-gate",
