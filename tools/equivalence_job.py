@@ -29,7 +29,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--hints", required=True)
+    parser.add_argument("--hints")
+    parser.add_argument("--golden-netlist", help="prove the netlist against this netlist, not the RTL's reference")
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--lib", action="append", default=[])
@@ -37,33 +38,48 @@ def main():
 
     folder = os.path.realpath(args.folder)
     inputs = os.path.join(folder, "inputs")
-    reference = os.path.join(inputs, "reference.v")
-    if not os.path.isfile(reference):
-        raise SystemExit(f"{reference} is missing")
+    os.makedirs(inputs, exist_ok=True)
 
     with open(args.netlist) as source:
         netlist = strip_scan_outputs(source.read(), args.top)
     with open(os.path.join(inputs, "netlist.v"), "w") as copy:
         copy.write(netlist)
 
-    hints = os.path.join(inputs, "hints")
-    shutil.rmtree(hints, ignore_errors=True)
-    shutil.copytree(os.path.realpath(args.hints), hints)
+    # Netlist against netlist: the golden is a copy of the other netlist, whose
+    # macros are cells of the libraries like the candidate's.
+    if args.golden_netlist:
+        with open(args.golden_netlist) as source:
+            golden = strip_scan_outputs(source.read(), args.top)
+        with open(os.path.join(inputs, "golden.v"), "w") as copy:
+            copy.write(golden)
+        design_lines = ["input_paths: ['inputs/golden.v', 'inputs/netlist.v']"]
+        read_lines = []
+    else:
+        reference = os.path.join(inputs, "reference.v")
+        if not os.path.isfile(reference):
+            raise SystemExit(f"{reference} is missing")
+        if not args.hints:
+            raise SystemExit("a proof against the RTL needs --hints")
+        hints = os.path.join(inputs, "hints")
+        shutil.rmtree(hints, ignore_errors=True)
+        shutil.copytree(os.path.realpath(args.hints), hints)
+        design_lines = [
+            "input_paths:",
+            "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
+            "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']",
+        ]
+        read_lines = ["coarse_cells: true", "hints: ['inputs/hints']"]
 
     clocks = args.clocks.split()
-    lines = [
-        "input_paths:",
-        "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
-        "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']",
+    lines = design_lines + [
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib) + "]",
         "mode: replace",
         "golden_x: free",
-        "coarse_cells: true",
+    ] + read_lines + [
         "clock: [" + ", ".join(clocks) + "]",
         "constants: {scan_en: 0}",
-        "hints: ['inputs/hints']",
         f"budget_wall_s: {args.budget}",
         f"threads: {args.threads}",
         "report_json: report.json",

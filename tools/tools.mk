@@ -52,5 +52,8 @@ equivalence_reference = $(SYNTHESIS_TOOL) ref --top $(1) --threads $(TOOL_THREAD
 # $(call equivalence_job,top,folder,netlist,clocks,hints folder,budget seconds)
 equivalence_job = python3 tools/equivalence_job.py --top $(1) --folder $(2) --netlist $(3) --clocks "$(4)" --hints $(5) --budget $(6) --threads $(TOOL_THREADS) $(addprefix --lib ,$(equivalence_libs))
 
+# $(call equivalence_netlist_job,top,folder,netlist,golden netlist,clocks,budget seconds)
+equivalence_netlist_job = python3 tools/equivalence_job.py --top $(1) --folder $(2) --netlist $(3) --golden-netlist $(4) --clocks "$(5)" --budget $(6) --threads $(TOOL_THREADS) $(addprefix --lib ,$(equivalence_libs))
+
 # $(call equivalence,folder)
 equivalence = cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml
