@@ -7,7 +7,7 @@ include flow/flow.mk
 
 .PHONY: lint model-test bench signoff signoff-base FORCE
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-netlist-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
 # DESIGN FILES
 # DESIGNS names the folder of the design files, so that a revision built from
@@ -96,6 +96,19 @@ $(BUILD)/%/equiv/result: $(BUILD)/%/equiv.stamp $(BUILD)/%/synth.v
 	  tail -5 $(BUILD)/$*/equiv/run.log; [ $$status -eq 0 ] && cp $(BUILD)/$*/equiv/status $@
 
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/equiv/result
+
+# A later netlist of a level (EQUIV_NETLIST_<level>) against its synthesized
+# netlist, which equiv-LEVEL proves against the RTL. Layout keeps the
+# registers' names, so this proof is quick where the proof against the RTL
+# may find no relation between the registers after the layout's repairs.
+$(BUILD)/%/equiv_netlist/result: $(BUILD)/%/equiv.stamp $(BUILD)/%/synth.v
+	rm -rf $(BUILD)/$*/equiv_netlist && mkdir -p $(BUILD)/$*/equiv_netlist
+	$(call equivalence_netlist_job,$*,$(BUILD)/$*/equiv_netlist,$(call equiv_netlist,$*),$(BUILD)/$*/synth.v,$(clocks_$*),1800)
+	@start=$$(date +%s); ( $(call equivalence,$(BUILD)/$*/equiv_netlist) ) > $(BUILD)/$*/equiv_netlist/run.log 2>&1; status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$*/equiv_netlist/status; \
+	  tail -5 $(BUILD)/$*/equiv_netlist/run.log; [ $$status -eq 0 ] && cp $(BUILD)/$*/equiv_netlist/status $@
+
+$(addprefix equiv-netlist-,$(LEVELS)): equiv-netlist-%: $(BUILD)/%/equiv_netlist/result
 
 # SIGN-OFF
 # The flow's makefile may name a placed DEF in EARLY_INPUT_<level>; without one

@@ -194,7 +194,8 @@ proc checked_query {query args} {
 
 proc save_stage {stage {def 0}} {
   set build $::env(FLOW_BUILD)
-  check_kept_cells
+  # The floorplan's cells are kept only once the ports have their buffers
+  check_kept_cells [expr {$stage ne "floorplan"}]
   write_db [file join $build $stage.odb]
   if {$def} {
     write_def [file join $build $stage.def]
@@ -345,9 +346,9 @@ proc report_stage {stage} {
 # KEPT CELLS
 # Cells that a later ECO edits by name (the lane's accept gates) stay as
 # synthesis wrote them. keep_cells marks them and the nets that they drive
-# dont_touch once the netlist is read, so that no repair sizes them, rebuilds
-# them, or takes a load off their outputs and rebuilds its cone from their
-# inputs: the last is what one repair did in the lane, where a copy of one
+# dont_touch once the ports have their buffers (a dont_touch cell's pins take
+# none), so that no repair sizes them, rebuilds them, or takes a load off
+# their outputs and rebuilds its cone from their inputs: the last is what one repair did in the lane, where a copy of one
 # gate bit read the enable register directly and no ECO of the gates reached
 # it. kept_cells holds regular expressions of instance names; kept_enables
 # those of the registers whose output tree drives the kept cells.
@@ -389,10 +390,10 @@ proc keep_cells {} {
   puts "keep_cells: [llength $cells] cells and $nets nets they drive kept as synthesized"
 }
 
-# Every kept cell stays dont_touch, and every load of a kept enable's output
-# tree is a kept cell, a buffer, delay cell or inverter of the tree, or a
-# register's scan input. check_kept_cells stops the stage otherwise, and
-# save_stage runs it.
+# Once kept, every kept cell stays dont_touch, and every load of a kept
+# enable's output tree is a kept cell, a buffer, delay cell or inverter of
+# the tree, or a register's scan input. check_kept_cells stops the stage
+# otherwise, and save_stage runs it, at the floorplan without the first part.
 proc kept_tree_loads {net visited_name} {
   upvar 1 $visited_name visited
   set bad {}
@@ -430,17 +431,24 @@ proc kept_tree_loads {net visited_name} {
   return [list $count $bad]
 }
 
-proc check_kept_cells {} {
+proc check_kept_cells {{required 1}} {
   if {[llength $::kept_cells] == 0} {
     return
   }
   set visited [dict create kept {} tree {}]
   set cells [kept_cell_instances]
+  if {[llength $cells] == 0} {
+    error "check_kept_cells: no instance matches kept_cells"
+  }
+  set held {}
   foreach inst $cells {
-    if {![$inst isDoNotTouch]} {
-      error "check_kept_cells: [$inst getName] is no longer dont_touch"
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
     }
     dict set visited kept [$inst getName] 1
+  }
+  if {($required || [llength $held] > 0) && [llength $held] < [llength $cells]} {
+    error "check_kept_cells: [expr {[llength $cells] - [llength $held]}] kept cells are no longer dont_touch"
   }
   set registers 0
   set reached 0
@@ -474,9 +482,10 @@ proc check_kept_cells {} {
   if {[llength $bad] > 0} {
     error "check_kept_cells: the kept enables' trees drive [llength $bad] other loads: [lrange $bad 0 9]"
   }
+  set state [expr {[llength $held] > 0 ? "dont_touch" : "not yet dont_touch"}]
   if {$registers == 0} {
-    puts "check_kept_cells: [llength $cells] kept cells dont_touch"
+    puts "check_kept_cells: [llength $cells] kept cells $state"
   } else {
-    puts "check_kept_cells: [llength $cells] kept cells dont_touch; $registers enable registers reach $reached kept-cell pins and nothing else but their trees and scan inputs"
+    puts "check_kept_cells: [llength $cells] kept cells $state; $registers enable registers reach $reached kept-cell pins and nothing else but their trees and scan inputs"
   }
 }

@@ -3,7 +3,6 @@ source [file join $flow_root lib grid.tcl]
 source [file join $flow_root lib macros.tcl]
 source [file join $flow_root lib scan.tcl]
 load_netlist
-keep_cells
 
 # Die and rows
 lassign $core_size core_width core_height

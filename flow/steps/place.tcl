@@ -20,6 +20,7 @@ replace_scan_outputs $pin_layer_horizontal $pin_layer_vertical $pin_spacing
 # Repair and legalize
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+keep_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
