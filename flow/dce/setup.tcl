@@ -61,6 +61,12 @@ set noise_repair 0
 # therefore gives ring_clk 40 ps of hold uncertainty, the SDC's 8 and 32 more;
 # delay at these inputs costs nothing at the ring clock's 10 ns period.
 set xtalk_hold_uncertainty {ring_clk 40}
+# Those hold cells can stand at the ring input pins, 90 um from their
+# register (run 16: an HB1xp67 drove u_ring_node.line1_data_q[5]/D at 277 ps
+# of slew by the flow's extraction and 343 ps by sign-off's, against 320).
+# Each round therefore repairs slew after hold, with a quarter of the limit
+# in hand.
+set xtalk_slew_margin 25
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_balance_buffer BUFx2_ASAP7_75t_SL

@@ -83,6 +83,9 @@ set xtalk_setup_margin 10
 set xtalk_hold_margin 10
 set xtalk_rounds 5
 set xtalk_hold_uncertainty {}
+# Slew repair after each crosstalk round's hold repair, with this percent of
+# each slew limit kept in hand (none: no slew repair in the rounds).
+set xtalk_slew_margin {}
 # Cells that a later ECO edits by name, and the registers whose output trees
 # drive them (see KEPT CELLS below): none unless the level's setup names them.
 set kept_cells {}

@@ -24,6 +24,9 @@ proc repair_round {round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $xtalk_setup_margin -skip_pin_swap -skip_gate_cloning {*}$::repair_in_place_options
   repair_hold $xtalk_hold_margin
+  if {$::xtalk_slew_margin ne ""} {
+    repair_design -slew_margin $::xtalk_slew_margin
+  }
 
   set changed {}
   foreach inst [$block getInsts] {
