@@ -588,10 +588,13 @@ back again after CG-2), and both forms were read.
        The top testbench is locked, so a bench beside it checks every gate's
        rule in every cycle and the edges each gate passes after its last
        active cycle. Sign-off's mutant check left such mutants as survivors
-       (three in the lane, one at the top, run 15), as its analysis did not
-       finish on them; the bench beside it catches each kind but cannot run
-       as sign-off's extra bench, whose build flattens the design, so the
-       lane's and the top's mutant rows stand in the pending list.
+       (three in the lane, one at the top, run 15); with more patience it
+       gave the same survivors, so its analysis had finished (run 16). The
+       bench beside it catches each kind but cannot run as sign-off's extra
+       bench, whose build flattens the design, and a bench through the
+       chip's ports alone (``make check-idle-reset``) caught none of them,
+       since a gate held open changes no port; the lane's and the top's
+       mutant rows stand in the pending list.
      - ``make check-clock-gates`` (all six cases; the negative cases
        gate_status and gate_memory_reset fail on doctored RTL); the gated
        share of cycles in run 15's record

@@ -8,10 +8,10 @@ from_ns = 18665.2
 to_ns = 21820.6
 
 # A partition would otherwise count with its own whole-workload run. These are
-# the power_mw of dce_lane-traffic and dce_x-traffic on run 15's layouts
+# the power_mw of dce_lane-traffic and dce_x-traffic on run 16's layouts
 # (release 2.0's: 35.4105 and 75.4115 mW), and must be taken again whenever a
 # partition changes.
-macro_mw.dce_lane = 33.2141
+macro_mw.dce_lane = 33.0716
 macro_mw.dce_x = 75.2879
 
 # Release 2.1's bound: at most 1% over release 2.0's 223.59 mW in this window.
