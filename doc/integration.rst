@@ -85,8 +85,11 @@ Clock gating (release 2.1)
 
 Release 2.1 gates the core clock inside the block (the specification, Clock
 gating) and changes no function: ports, frames, registers, latencies and
-throughput are those of release 2.0. It is built but not signed off (the
-README's status); release 2.0 stays the one to integrate. For the chip:
+throughput are those of release 2.0. Release 2.1 (commit 0101241, run 16)
+has SIGNOFF PASS at X and is SIGNOFF OPEN at the lane and the top, in both
+revisions, on the mutant draw that the clock gates moved (the README's
+status); release 2.0 is the last release with SIGNOFF PASS at every level.
+For the chip:
 
 * The block draws its clock power mostly while tiles pass. X's clock runs
   while a beat is offered and ready and for eight cycles after the last
@@ -98,8 +101,10 @@ README's status); release 2.0 stays the one to integrate. For the chip:
   clock is stopped.
 * ``scan_en`` opens every clock gate, so shift clocks every register and
   macro as before; the SRAM enables stay low during shift and reset.
-* The supply current now follows the traffic more closely: run 15's record
-  gives the power over the traffic window and over the rest of the workload.
+* The supply current now follows the traffic more closely: run 16's record
+  gives the power over the traffic window and over the rest of the workload
+  (chip 214.5 mW in the window, 63.4 mW in setup and idle, 81.8 mW over the
+  whole workload; estimates, on the typical-only SRAM views).
   Static IR drop is judged at the workload's mean power, as before.
 
 The ECO revision
@@ -122,7 +127,9 @@ in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
   untouched cells; the ECO cells stand in its base layers (spare cells where
   they served, new cells otherwise), so the partition's GDS changes on the
   base layers too, not only in metal. In run 14 ECO 1 added 74 cells to the
-  lane (10 spares connected, none moved) and ECO 2 17 cells to X.
+  lane (10 spares connected, none moved) and ECO 2 17 cells to X; on release
+  2.1's base (run 16) ECO 1 added 56 cells (15 spares) and ECO 2 21 (5
+  spares).
 * Timing views. ECO 1 changes only the enable of the accept gates, behind
   the c3 registers, so the lane's Liberty views move little: in run 14, by at
   most 2.1 ps at SS (``scan_in[0]``) and 0.9 ps at FF on every arc that keeps
@@ -130,7 +137,10 @@ in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
   X's views (ECO 2) the changes read were fractions of a picosecond (run 10).
   The top is signed off again against these views with the same margins.
 * Status. The ECO revision of release 2.0 has SIGNOFF PASS at every level
-  (the README's status and run 14).
+  (run 14). That of release 2.1 has SIGNOFF PASS at dce_x_eco and is
+  SIGNOFF OPEN at dce_lane_eco and dce_eco on the base's mutant rows, and
+  ECO 2's new decode in X misses setup under the crosstalk estimate (the
+  README's status and run 16).
 
 Placing the block
 -----------------
@@ -161,7 +171,10 @@ Figures of run 8 at SS, the extracted top, unless named otherwise.
   the top's tree did with X's pin held back by the difference of the two
   inner trees.
 * Over all three levels the insertion runs from 361 to 421 ps at SS (skew
-  60.6 ps, flat timing, run 14), within the specification's 595 ps.
+  60.6 ps, flat timing, run 14), within the specification's 595 ps. With
+  release 2.1's clock gates it runs from 452 to 513 ps (skew 60.1 ps, run
+  16); the figures above for the partitions' pins and inner trees are
+  release 2.0's.
 * ring_clk enters on the west edge and clocks only the top's ring node; its
   mean arrival is 106 ps at SS.
 
@@ -174,15 +187,24 @@ repairs setup and hold again under the router's timer with coupling by
 timing windows, and the project's own checks time all levels flat under the
 same timer and under a bound (the README, ``make check-crosstalk``). In run
 14, under the estimate, the base revision met setup by 7.4 ps at SS and
-hold by 21.6 ps at SS and 3.8 ps at FF. The ECO stage repairs its own cells
-under the same timer, and ``make eco-check-crosstalk`` holds the ECO
-revision to the same estimate (the README). For the chip:
+hold by 21.6 ps at SS and 3.8 ps at FF. In run 16 (release 2.1) it met hold
+(26.9 ps at SS, 8.6 ps at FF) and missed setup: by 73.6 ps on func setup
+into the SI pins of X's chains, by 15.9 ps on ``raster_valid`` into X's
+partition clock gate, and by under 2 ps on two lane paths. The lane's ECO
+stage repairs its own cells under the same timer, and ``make
+eco-check-crosstalk`` holds the ECO revision to the same estimate, which
+ECO 2's decode in X misses by 74.6 ps (the README). For the chip:
 
 * The estimate reads the block alone. The abstract blocks every layer that
   the block uses for signals over its whole area, so the chip's wires can
   couple only at the pins and from above; the estimate sees neither, and the
   chip's own crosstalk analysis should take the pins' neighbours in.
-* The ring inputs have the least margin of the block's ports under coupling
+* ``raster_valid`` has the least setup margin of the block's inputs: 43.3 ps
+  at SS without coupling and -15.9 ps under the estimate, against the
+  constraints' 425 ps of input delay after the core clock's mean arrival.
+  Until the block's layout mends it, the chip should bring it at least
+  16 ps earlier than the constraints allow.
+* The ring inputs have the least hold margin of the block's ports under coupling
   at the top: the layout held them to 40 ps of hold uncertainty in its repair,
   as the flat estimate asks about 25 ps more hold at their registers than the
   top's own view. The chip's ring wiring should leave their minimum input

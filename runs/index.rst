@@ -73,4 +73,10 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 15    dce           sign-off  +97.3        0         +9.2              0     1,348         (FAIL: crossings)
 15    dce_lane_eco  sign-off  +35.4        0         +9.1              0     3,671         (FAIL: equiv, position 14)
 15    dce_x_eco     sign-off  +30.2        0         +10.6             0     1,690         (by hand after the make; FAIL: record only)
+16    dce_lane      sign-off  +36.8        0         +11.2             0     3,645         `release 2.1 <r16-release-2-1.rst>`_ (OPEN: mutants 24 of 30)
+16    dce_x         sign-off  +30.3        0         +10.6             0     1,688
+16    dce           sign-off  +43.3        0         +13.5             0     1,304         (OPEN: mutants 25 of 30, levels)
+16    dce_lane_eco  sign-off  +36.7        0         +11.2             0     3,650         (OPEN: mutants 24 of 30)
+16    dce_x_eco     sign-off  +30.2        0         +10.6             0     1,690
+16    dce_eco       sign-off  +43.3        0         +13.5             0     1,304         (OPEN: mutants 25 of 30, levels)
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
