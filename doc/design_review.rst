@@ -639,7 +639,20 @@ back again after CG-2), and both forms were read.
        made again and counted against it with the same limits, and that
        releases 1.0 to 2.0 stay buildable from their commits.
      - run 15: both revisions built from release 2.1 in a clean clone, with
-       each ECO's added and moved cells
+       each ECO's added and moved cells; run 16 again, with ECO 1's
+       equivalence passing
+   * - CG-7
+     - Found after the review, by the idle and reset bench beside the locked
+       testbench (run 16): a status command met by a core reset 18 to 24
+       edges after its request has written its entry while its response
+       carries the error flag, where the specification said that such a
+       command changes no register.
+     - low
+     - The interface specification (Exceptions) states the outcome: the entry
+       is either as it was or as the command writes it, no other entry
+       changes, and software reads it again. The RTL does not change.
+     - ``make check-idle-reset`` (case status_reset); its negative case
+       ``lane_busy`` fails on doctored RTL
 
 Checked and sound, by the review: a beat offered on the first cycle after
 idle is taken at the next edge, and without the beat term seven runs fail;

@@ -12,7 +12,8 @@ the traffic-window runs on its layouts, and the release-mode runs and
 hand-off.
 
 The false path of run 15 is out of the top's constraints since the commit
-after eae417d (run 15's record); this run is the first to run it.
+after eae417d (run 15's record). This run's clean make is the first to sign
+off the top without it, and its crossings check passes.
 
 Accept gates kept through the layout
 ------------------------------------
@@ -47,14 +48,14 @@ stage frees the gate cells while its edits run and keeps them again after.
   layout passes the check at every stage. Setup and the flow's design area
   (um2, taps included) of each stage, both at 8 threads:
 
-  ========== ============ ============ ============ ============
-  stage      setup, kept  setup, run 15 area, kept  area, run 15
-  ========== ============ ============ ============ ============
-  place      +14.9        +7.1         5,731        5,712
-  cts        +15.7        -5.7         5,794        5,794
-  route      +20.5        +20.0        5,808        5,810
-  final      +21.4        +24.7        5,813        5,833
-  ========== ============ ============ ============ ============
+  ========== ============ ============== ============ ============
+  stage      setup, kept  setup, run 15  area, kept   area, run 15
+  ========== ============ ============== ============ ============
+  place      +14.9        +7.1           5,731        5,712
+  cts        +15.7        -5.7           5,794        5,794
+  route      +20.5        +20.0          5,808        5,810
+  final      +21.4        +24.7          5,813        5,833
+  ========== ============ ============== ============ ============
 
   Sign-off's electrical, equiv, slack, placement and structure checks pass
   on it (``--only``, dev build; setup +36.8 ps, hold +11.2 ps, cell area
