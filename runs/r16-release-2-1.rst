@@ -369,12 +369,34 @@ does not measure (die area, cells added). The window's own bound (release
 2.0's traffic power plus 1%) passes in each. The scratch session of the crosstalk estimate is in
 ``excerpts/run16/scratch-crosstalk-estimate-without-si.txt``.
 
-Release mode
-~~~~~~~~~~~~
+Release mode and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --release -j 8`` on each configuration, one at a time, and
-``make handoff``, in the same clone after the make: running when this
-record was first committed; the results follow in its next revision.
+In the same clone after the make, ``signoff run --release -j 8`` on each
+configuration, one at a time, all six this time, dce_x_eco and dce_eco
+included (``excerpts/run16/release-*.txt``). Release mode fails an open
+item, so the four configurations that the make left OPEN fail on the same
+rows; nothing else failed, and each record check found the figures equal to
+``runs/signoff.csv`` as the make wrote it.
+
+============= ======== ======== ===============================================
+configuration verdict  time     failed (open in the make)
+============= ======== ======== ===============================================
+dce_x         PASS     500 s    29 checks passed
+dce_x_eco     PASS     484 s    30 checks passed
+dce_lane      FAIL     805 s    mutants (24 of 30); 28 others passed
+dce           FAIL     1,447 s  mutants (25 of 30), levels (the lane); 28
+                                others passed
+dce_lane_eco  FAIL     801 s    mutants (24 of 30); 29 others passed
+dce_eco       FAIL     1,437 s  mutants (25 of 30), levels (the lane); 29
+                                others passed
+============= ======== ======== ===============================================
+
+``make handoff`` in the same clone then wrote the views of both revisions
+(exit 0, 123 s). Between the revisions, the partitions' LEF abstracts are
+equal, their pin order files differ only in the first line, which names the
+DEF that they were read from, and the top's netlist and DEF are the same
+files. The README's picture is this make's routed top.
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~
