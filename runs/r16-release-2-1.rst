@@ -278,8 +278,16 @@ of this make's build with X's ECO repair switched on took X alone under
 coupling from -106.8 to -48.1 ps (one threshold swap, eight resized cells)
 and stalled: the row_pass flop (206 ps clock-to-output with four loads)
 and the spare inverter (101 ps) are the cost, and the repair holds the base
-cells. Driving the decode from new, faster cells instead of the spares is
-the next step; it is not made in this release.
+cells. A second trial on the same dev copy built ECO 2's decode from new
+cells instead of the spares (INVx3 and NAND2x2 or NOR2x2 in SLVT beside the
+row_pass flops, cluster buffers BUFx4 and roots BUFx6f in SLVT; 26 new
+cells, no spare), with X's repair on: X alone started its coupled repair at
+-3.0 ps, on a base path to a port, and the flat estimate of the ECO
+revision (``make eco-check-crosstalk`` on that copy, with the make's
+``ECO_DIR_eco2`` pointing at the trial's edits) read ECO 2's worst path at
++115.0 ps, from -74.6. The estimate still failed there on the scan inputs
+(-73.7 ps) and on ECO 1's decode (-35.4 ps). The change is not in this
+release: it would change the ECO revision after its clean make.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -408,7 +416,8 @@ Not run or not met
 * The fix that the top's hold cells point at (hold repair of the ends that
   the lanes launch, on extracted wires after routing) is not made.
 * ECO 2's decode in X is not rebuilt from faster cells, and X's ECO stage
-  keeps no repair under coupling; the trial above ran on a dev copy only.
+  keeps no repair under coupling; the two trials above ran on a dev copy
+  only, and the second closes ECO 2's paths under the estimate.
 * The proof of a placed lane netlist against the RTL is not in CI, as it
   may end INCONCLUSIVE; CI proves the RTL against the synthesized netlist,
   and that against the placed one.
