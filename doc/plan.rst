@@ -693,10 +693,14 @@ ECO provisions
   position and stage, and spare gates beside the residual clamp and spill
   logic. Its enable is the position's accept register. ECO 1 changes the
   accept decode and nothing else: it builds accept_q && (state != weak ||
-  w[7]) from spare gates, a few cells a position, and moves the gates'
-  enables onto it. It needs no flop, and the 100 ps held in the stage covers
-  the decode. The layout keeps the gate cells and the nets that they drive
-  as synthesized, from the floorplan on. In run 15 a timing repair at the
+  w[7]) from a few cells a position, and moves the gates' enables onto it.
+  It needs no flop, and the 100 ps held in the stage covers the decode. The
+  decode takes new SLVT cells in the base layers rather than the spares:
+  under coupling, a decode of the spares' RVT single-drive cells missed
+  setup on the enables by 33 to 36 ps, and one of new cells met it (run 16);
+  the spares stay tied for a later metal-only change. The layout keeps the
+  gate cells and the nets that they drive as synthesized, from the port
+  buffers on. In run 15 a timing repair at the
   clock tree stage rebuilt a cone behind one slot gate bit from the gate's
   own inputs, so that a new cell read the accept register beside the gate
   and ECO 1 did not reach it. Every stage of the lane now checks that each
@@ -712,7 +716,10 @@ ECO provisions
   does not need one (the pass register to the share registers keeps over
   100 ps of setup slack at SS with the decodes built from spare gates beside
   the share registers; the ECO's run record gives the figures). The
-  estimate of two flops is withdrawn.
+  estimate of two flops is withdrawn. From release 2.1 the decodes take new
+  SLVT cells beside the pass registers, not spares: under coupling, the
+  spares' decode missed setup by up to 75 ps on release 2.1's X, and one of
+  new cells kept 115 ps (run 16).
 * Spare gates are placed after global placement with their inputs tied, at
   most 300 cells a master. Spare flops are placed before the clock tree, with
   their clock on the register tree, D tied and a place in a scan chain.

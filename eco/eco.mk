@@ -68,7 +68,7 @@ eco_ports_dce_x :=
 # Timing repair of the ECO's own cells and nets after the edits (1 or 0), with
 # its setup margin in ps; base cells and untouched nets are held meanwhile.
 eco_repair_dce_lane := 1
-eco_repair_dce_x := 0
+eco_repair_dce_x := 1
 ECO_REPAIR_MARGIN ?= 30
 
 # Runs of the base list that take an ECO's own case in the revision

@@ -26,9 +26,9 @@
 #         accept_eco = AOI21(weak, !w[7], !accept)    accept && !(weak && !w[7])
 #      and, where a part of the tree needs the complement, an INV of it. The
 #      NOR2 belongs at the two state registers, the AOI21 and the INV at the
-#      gates. Each is the nearest free spare of its kind within
-#      eco1::spare_reach um of that point, else a new cell of the same kind
-#      there. The registers of a position lie up to 40 um apart and have
+#      gates. Each is a new cell there, or, where eco1::use_spares is 1, the
+#      nearest free spare of its kind within eco1::spare_reach um of that
+#      point, else a new cell. The registers of a position lie up to 40 um apart and have
 #      single-drive outputs, so an input whose source lies farther than
 #      eco1::far_reach um from the AOI21 takes a new buffer at the source;
 #      without these, coupling on the long wires cost up to 100 ps.
@@ -49,7 +49,12 @@ namespace eval eco1 {
   variable slot_positions {0 1 14 15}
   variable gate_bits 10
   variable spare_reach 10.0
-  # New cells, only where no spare of the kind is free in any group
+  # The decode takes new cells, not spares (0): the spares are RVT single-
+  # drive cells, and under coupling a decode built from them missed setup on
+  # the accept gates' enables by 33 to 36 ps (run 16), where one of new SLVT
+  # cells kept 23 ps. The spares stay tied, for a later metal-only change.
+  variable use_spares 0
+  # New cells, where no spare is taken
   variable nor_master NOR2x1_ASAP7_75t_SL
   variable aoi_master AOI21x1_ASAP7_75t_SL
   variable inv_master INVx2_ASAP7_75t_SL
@@ -264,7 +269,8 @@ proc eco1::take_spare {kind near} {
 # pairs each input pin with its net.
 proc eco1::place_gate {kind master name near pins out_net} {
   variable new_count
-  set inst [take_spare $kind $near]
+  variable use_spares
+  set inst [expr {$use_spares ? [take_spare $kind $near] : ""}]
   if {$inst eq ""} {
     set inst [new_cell $master $name $near]
     dict incr new_count $master

@@ -19,10 +19,14 @@
 #   3. For each class j = k mod 4 of 1, 2 and 3, one decode of row_pass == j in
 #      the polarity that the pins read: a NAND2 (row_pass != j) or a NOR2
 #      (row_pass == j) of the register outputs, with an inverter where a bit
-#      is needed in the other polarity. These come from the spare groups.
-#   4. Each decode reaches its pins through buffers, one for each cluster of at
-#      most eco2::cluster_size pins, placed at the cluster's centre. The spare
-#      groups hold no buffer, so these are new cells.
+#      is needed in the other polarity. These are new SLVT cells of double
+#      drive beside the row_pass registers, not spares: a decode of the
+#      spare groups' RVT single-drive cells missed setup under coupling by
+#      up to 75 ps (run 16), one of new cells kept 115 ps. The spares stay
+#      tied, for a later metal-only change.
+#   4. Each decode reaches its pins through a root buffer and buffers, one for
+#      each cluster of at most eco2::cluster_size pins, placed at the
+#      cluster's centre; these are new cells too.
 #   5. The select pins of positions with k mod 4 = j move to decode j. Class 0
 #      keeps the base decode and tree; a tree cell left without loads is
 #      removed.
@@ -31,8 +35,11 @@
 
 namespace eval eco2 {
   variable cluster_size 8
-  variable buffer_master BUFx3_ASAP7_75t_R
-  variable root_master BUFx4_ASAP7_75t_R
+  variable buffer_master BUFx4_ASAP7_75t_SL
+  variable root_master BUFx6f_ASAP7_75t_SL
+  variable inverter_master INVx3_ASAP7_75t_SL
+  variable nand_master NAND2x2_ASAP7_75t_SL
+  variable nor_master NOR2x2_ASAP7_75t_SL
   variable positions 64
   variable share_bits 7
   variable prefix eco2
@@ -286,43 +293,13 @@ proc eco2::value {net p} {
   return $result
 }
 
-proc eco2::take_spare {master_prefix near} {
-  variable spares_taken
-  set best ""
-  set best_distance 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match spare_* $name] || ![string match ${master_prefix}x* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[lsearch -exact $spares_taken $name] >= 0 || ![spare_is_free $inst]} {
-      continue
-    }
-    set d [distance [centre $inst] $near]
-    if {$best eq "" || $d < $best_distance || ($d == $best_distance && $name < [$best getName])} {
-      set best $inst
-      set best_distance $d
-    }
-  }
-  if {$best eq ""} {
-    return ""
-  }
-  lappend spares_taken [$best getName]
-  $best setDoNotTouch 0
-  foreach input [input_terms $best] {
-    touch [$input getNet]
-    $input disconnect
-  }
-  return $best
-}
-
-# A net of row_pass bit b in a polarity: the register's own output, or a spare
+# A net of row_pass bit b in a polarity: the register's own output, or a new
 # inverter on it.
 proc eco2::pass_net {bit polarity} {
   variable pass_regs
   variable pass_nets
-  variable spares_used
   variable prefix
+  variable inverter_master
   if {[info exists pass_nets($bit,$polarity)]} {
     return $pass_nets($bit,$polarity)
   }
@@ -337,11 +314,7 @@ proc eco2::pass_net {bit polarity} {
     if {![info exists pass_nets($bit,$other)]} {
       error "eco2: row_pass\[$bit\] drives no net"
     }
-    set inverter [take_spare INV [centre $pass_regs($bit)]]
-    if {$inverter eq ""} {
-      error "eco2: no free spare inverter"
-    }
-    lappend spares_used [$inverter getName]
+    set inverter [new_cell $inverter_master ${prefix}_row_pass${bit}_inv [centre $pass_regs($bit)]]
     set net [new_net ${prefix}_row_pass${bit}_[expr {$polarity ? "p" : "n"}]]
     connect [$inverter findITerm A] $pass_nets($bit,$other)
     connect [output_term $inverter] $net
@@ -352,21 +325,18 @@ proc eco2::pass_net {bit polarity} {
 
 # Decode of row_pass == j (polarity 1) or != j (polarity 0).
 proc eco2::decode {j polarity near} {
-  variable spares_used
   variable prefix
+  variable nand_master
+  variable nor_master
   # row_pass != j is NAND(x0, x1), x_b = p_b where bit b of j is 1, else ~p_b;
   # row_pass == j is NOR of their complements.
   if {$polarity == 0} {
-    set gate [take_spare NAND2 $near]
+    set gate [new_cell $nand_master ${prefix}_decode${j}_ne $near]
     set invert 0
   } else {
-    set gate [take_spare NOR2 $near]
+    set gate [new_cell $nor_master ${prefix}_decode${j}_eq $near]
     set invert 1
   }
-  if {$gate eq ""} {
-    error "eco2: no free spare for the decode of pass $j"
-  }
-  lappend spares_used [$gate getName]
   set inputs [input_terms $gate]
   if {[llength $inputs] != 2} {
     error "eco2: [$gate getName] has [llength $inputs] inputs"
