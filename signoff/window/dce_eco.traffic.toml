@@ -8,11 +8,11 @@ from_ns = 18665.2
 to_ns = 21820.6
 
 # A partition would otherwise count with its own whole-workload run. These are
-# the power_mw of dce_lane_eco-traffic and dce_x_eco-traffic on run 16's
+# the power_mw of dce_lane_eco-traffic and dce_x_eco-traffic on run 17's
 # layouts (release 2.0's: 35.4448 and 75.4298 mW), and must be taken again
 # whenever a partition changes.
-macro_mw.dce_lane = 33.1062
-macro_mw.dce_x = 75.3094
+macro_mw.dce_lane = 33.1057
+macro_mw.dce_x = 75.3132
 
 # Release 2.1's bound: at most 1% over release 2.0's 223.76 mW in this window.
 [[goal]]
