@@ -128,8 +128,8 @@ in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
   they served, new cells otherwise), so the partition's GDS changes on the
   base layers too, not only in metal. In run 14 ECO 1 added 74 cells to the
   lane (10 spares connected, none moved) and ECO 2 17 cells to X; on release
-  2.1's base (run 16) ECO 1 added 56 cells (15 spares) and ECO 2 21 (5
-  spares).
+  2.1's base (run 17) ECO 1 adds 70 new cells and ECO 2 26, with no spare:
+  decodes of the spares' slow cells missed setup under coupling (run 16).
 * Timing views. ECO 1 changes only the enable of the accept gates, behind
   the c3 registers, so the lane's Liberty views move little: in run 14, by at
   most 2.1 ps at SS (``scan_in[0]``) and 0.9 ps at FF on every arc that keeps
@@ -138,9 +138,8 @@ in the lane, ECO 2 in X; the specification, ECO provisions). For the chip:
   The top is signed off again against these views with the same margins.
 * Status. The ECO revision of release 2.0 has SIGNOFF PASS at every level
   (run 14). That of release 2.1 has SIGNOFF PASS at dce_x_eco and is
-  SIGNOFF OPEN at dce_lane_eco and dce_eco on the base's mutant rows, and
-  ECO 2's new decode in X misses setup under the crosstalk estimate (the
-  README's status and run 16).
+  SIGNOFF OPEN at dce_lane_eco and dce_eco on the base's mutant rows (the
+  README's status and run 17).
 
 Placing the block
 -----------------
@@ -190,10 +189,10 @@ same timer and under a bound (the README, ``make check-crosstalk``). In run
 hold by 21.6 ps at SS and 3.8 ps at FF. In run 16 (release 2.1) it met hold
 (26.9 ps at SS, 8.6 ps at FF) and missed setup: by 73.6 ps on func setup
 into the SI pins of X's chains, by 15.9 ps on ``raster_valid`` into X's
-partition clock gate, and by under 2 ps on two lane paths. The lane's ECO
-stage repairs its own cells under the same timer, and ``make
-eco-check-crosstalk`` holds the ECO revision to the same estimate, which
-ECO 2's decode in X misses by 74.6 ps (the README). For the chip:
+partition clock gate, and by under 2 ps on two lane paths. Each partition's
+ECO stage repairs its own cells under the same timer, and ``make
+eco-check-crosstalk`` holds the ECO revision to the same estimate, which in
+run 17 misses only on the same SI paths (the README). For the chip:
 
 * The estimate reads the block alone. The abstract blocks every layer that
   the block uses for signals over its whole area, so the chip's wires can

@@ -79,4 +79,7 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 16    dce_lane_eco  sign-off  +36.7        0         +11.2             0     3,650         (OPEN: mutants 24 of 30)
 16    dce_x_eco     sign-off  +30.2        0         +10.6             0     1,690
 16    dce_eco       sign-off  +43.3        0         +13.5             0     1,304         (OPEN: mutants 25 of 30, levels)
+17    dce_lane_eco  sign-off  +36.7        0         +11.2             0     3,651         `ECO decodes from new cells, release 2.1 <r17-eco-decodes.rst>`_ (OPEN: mutants 24 of 30; base levels as run 16)
+17    dce_x_eco     sign-off  +30.2        0         +10.6             0     1,691
+17    dce_eco       sign-off  +43.3        0         +13.5             0     1,304         (OPEN: mutants 25 of 30, levels)
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
