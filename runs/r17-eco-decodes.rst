@@ -118,9 +118,29 @@ Release mode and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same clone after the make, ``signoff run --release -j 8`` on the
-three ECO configurations, one at a time, then ``make handoff``: running at
-this record's first commit (dce_x_eco had passed, 30 checks, 445 s); the
-results follow in its next revision.
+three ECO configurations, one at a time (``excerpts/run17/release-*.txt``);
+the base configurations' release runs are run 16's, on the same layouts.
+Release mode fails an open item, so the two that the make left OPEN fail on
+the same rows; nothing else failed, and each record check found the figures
+equal to ``runs/signoff.csv`` as the make wrote it.
+
+============= ======== ======== ===============================================
+configuration verdict  time     failed (open in the make)
+============= ======== ======== ===============================================
+dce_x_eco     PASS     445 s    30 checks passed
+dce_lane_eco  FAIL     760 s    mutants (24 of 30); 29 others passed
+dce_eco       FAIL     1,303 s  mutants (25 of 30), levels (the lane); 29
+                                others passed
+============= ======== ======== ===============================================
+
+``make handoff`` in the same clone then wrote the views of both revisions
+(exit 0, 118 s). Between the revisions, the partitions' LEF abstracts are
+equal, their pin order files differ only in the first line, which names the
+DEF that they were read from, and the top's netlist and DEF are the same
+files. The README's picture, this make's routed top, is run 16's file.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
+9a04503, which holds this record's first revision (exit 0 after 606 s).
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~
