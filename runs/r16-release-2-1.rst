@@ -286,8 +286,9 @@ cells, no spare), with X's repair on: X alone started its coupled repair at
 revision (``make eco-check-crosstalk`` on that copy, with the make's
 ``ECO_DIR_eco2`` pointing at the trial's edits) read ECO 2's worst path at
 +115.0 ps, from -74.6. The estimate still failed there on the scan inputs
-(-73.7 ps) and on ECO 1's decode (-35.4 ps). The change is not in this
-release: it would change the ECO revision after its clean make.
+(-73.7 ps) and on ECO 1's decode (-35.4 ps). The change was made after
+this run's clean make, with ECO 1's decode from new cells too (commit
+06a3ea4, run 17's record).
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -415,9 +416,10 @@ Not run or not met
   change was tried for them in this run after the clean make.
 * The fix that the top's hold cells point at (hold repair of the ends that
   the lanes launch, on extracted wires after routing) is not made.
-* ECO 2's decode in X is not rebuilt from faster cells, and X's ECO stage
-  keeps no repair under coupling; the two trials above ran on a dev copy
-  only, and the second closes ECO 2's paths under the estimate.
+* In this run's make, ECO 2's decode in X is built from the spares and X's
+  ECO stage keeps no repair under coupling; the two trials above ran on a
+  dev copy, and run 17 makes the second, with ECO 1's decode from new cells
+  too.
 * The proof of a placed lane netlist against the RTL is not in CI, as it
   may end INCONCLUSIVE; CI proves the RTL against the synthesized netlist,
   and that against the placed one.
