@@ -28,10 +28,11 @@
 #      NOR2 belongs at the two state registers, the AOI21 and the INV at the
 #      gates. Each is a new cell there, or, where eco1::use_spares is 1, the
 #      nearest free spare of its kind within eco1::spare_reach um of that
-#      point, else a new cell. The registers of a position lie up to 40 um apart and have
-#      single-drive outputs, so an input whose source lies farther than
-#      eco1::far_reach um from the AOI21 takes a new buffer at the source;
-#      without these, coupling on the long wires cost up to 100 ps.
+#      point, else a new cell. The registers of a position lie up to 40 um
+#      apart and have single-drive outputs, so an input whose source lies
+#      farther than eco1::far_reach um from the AOI21 takes a new buffer at
+#      the source; without these, coupling on the long wires cost up to
+#      100 ps.
 #   5. The gate enables move onto the decode: a gate input on the tree, or a
 #      tree cell whose loads are all gate inputs (directly or through more
 #      such cells), is taken off the tree and put on accept_eco, or on its

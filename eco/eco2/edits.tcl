@@ -400,7 +400,6 @@ proc eco2::run {} {
   set created {}
   variable removed {}
   variable spares_used {}
-  variable spares_taken {}
   set rewired {}
   variable pass_only_memo
   variable value_memo
