@@ -152,3 +152,8 @@ Not run or not met
   crosstalk estimate of both revisions on the func setup into X's SI pins
   (and, among functional paths of the base, ``raster_valid`` into X's
   partition clock gate, -15.9 ps in run 16's scratch session).
+
+After the run, commit e9bb3ad dropped ECO 2's unused list of spares taken
+and rewrapped a comment of ECO 1's edits. The ECO stage rebuilt from those
+edits on a copy of this make's build gave final DEFs of both ECO partitions
+byte-identical to this make's, so this run's figures hold for it.
