@@ -648,9 +648,9 @@ back again after CG-2), and both forms were read.
        carries the error flag, where the specification said that such a
        command changes no register.
      - low
-     - The interface specification (Exceptions) states the outcome: the entry
-       is either as it was or as the command writes it, no other entry
-       changes, and software reads it again. The RTL does not change.
+     - The interface specification (Where requests meet) states the outcome:
+       the entry is either as it was or as the command writes it, no other
+       entry changes, and software reads it again. The RTL does not change.
      - ``make check-idle-reset`` (case status_reset); its negative case
        ``lane_busy`` fails on doctored RTL
 

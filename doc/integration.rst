@@ -216,8 +216,11 @@ Both resets are asynchronous at the pins and enter their own synchronizers;
 each domain's synchronized reset passes two ordinary registers before any
 logic uses it. ``core_rst_n`` must stay low for at least 16 core_clk cycles
 and ``ring_rst_n`` for at least 8 ring_clk cycles, with both clocks running.
-The timing of both pins is bounded to one period of their clock; removal and
-hold at the raw pins do not apply.
+Where both resets are asserted, ``core_rst_n`` rises no earlier than 3
+ring_clk cycles (30 ns) after ``ring_rst_n`` falls, so that the ring node's
+reset takes effect before the core registers take requests. The timing of
+both pins is bounded to one period of their clock; removal and hold at the
+raw pins do not apply.
 
 Scan chains
 -----------
@@ -247,15 +250,18 @@ Bring-up
 --------
 
 1. Assert ``core_rst_n`` for at least 16 core_clk cycles and ``ring_rst_n`` for
-   at least 8 ring_clk cycles, with both clocks running.
+   at least 8 ring_clk cycles, with both clocks running. Where both resets are
+   asserted, ``core_rst_n`` rises no earlier than 3 ring_clk cycles (30 ns)
+   after ``ring_rst_n`` falls, so that the ring node's reset takes effect
+   before the core registers take requests.
 2. Fill the status RAM over the ring (STATUS_CMD 4 writes one entry to every
    beamlet), then write each defective beamlet's entry. Status RAM contents are
    undefined after power-up.
 3. Write STAGGER, then set ENABLE (CTRL = 0x01; 0x03 runs with spill
    acceptance off). The raster source may then offer tiles.
 
-Status and stagger writes are refused while the engine runs. To change them,
-clear ENABLE and wait for STATE.IDLE.
+STAGGER writes and status commands are refused while the engine runs. To
+change them, clear ENABLE and wait for STATE.IDLE.
 
 Test
 ----

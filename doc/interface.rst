@@ -141,8 +141,9 @@ cfg_enable at X's port to a window, a tile waiting    2
 In ring cycles, a frame whose header arrives in cycle t is forwarded from
 cycle t+5, and the response to a plain register access leaves from cycle
 t+9. A status command 1 to 3 answers at t+10, and a fill of every row (command
-4) at about t+63. The core executes a register access in one cycle, a status
-access in 9 cycles, and a fill of every row in 9 cycles a row.
+4) at about t+63. A refused status command answers as a plain access, from
+t+9. The core executes a register access in one cycle, a status access in 9
+cycles, and a fill of every row in 9 cycles a row.
 
 Register write timing
 ---------------------
@@ -153,10 +154,11 @@ cycle t+3 takes its last byte, and the ring node raises its request at the
 edge of cycle t+4. C is the first rising edge of core_clk after that ring
 edge. The request passes the registers' two-flop synchronizer
 (``u_regs.u_req_sync``, ``stage1_q`` and then ``stage2_q``) and the decode and
-execute cycles, and the register holds the written value from edge C+4. When C
-falls within the setup window of ``stage1_q``, that flop can go metastable and
-resolve to the old level, and every edge below is then one later. In both
-cases the register has changed before the ring edge of cycle t+5.
+execute cycles, and the register holds the written value from edge C+4. A
+read returns the register's value of edge C+2. When C falls within the setup
+window of ``stage1_q``, that flop can go metastable and resolve to the old
+level, and every edge below is then one later. In both cases the register has
+changed before the ring edge of cycle t+5.
 
 A row or a level is named by the core_clk edge that launches it, so the row of
 edge C+17 is the one that ``blank_valid`` carries in the cycle after that edge.
@@ -168,6 +170,8 @@ the register holds the written value          C+4       C+5               15 or 
 X presents rows with the new REFUSE_SPILL     C+4       C+5               15 or 16
 ``blank_data`` rows with the new REFUSE_SPILL C+17      C+18              28 or 29
 ``raster_ready`` follows the new ENABLE       C+6       C+7               17 or 18
+a waiting tile's window starts (ENABLE set)   C+6       C+7               17 or 18
+no window starts (ENABLE cleared)             C+6       C+7               17 or 18
 ============================================= ========= ================= ===============
 
 The last column counts core_clk edges after the ring edge of cycle t+3, at
@@ -189,14 +193,16 @@ Ring frames
 -----------
 
 A frame is four bytes on consecutive cycles with ``ring_*_valid`` high. A
-cycle with valid low ends a frame, and a frame cut short is dropped.
+cycle with valid low ends a frame, and a frame cut short is dropped. Frames
+may follow one another with no idle cycle; a run of valid bytes is taken four
+bytes at a time.
 
 ====== ========================================================================
 byte   content
 ====== ========================================================================
 0      header: [7:6] kind (1 write, 2 read, 3 response, 0 reserved), [5:0] hops
 1      register address
-2      data: write data, or read data in a response
+2      data: write data (ignored in a read request), or read data in a response
 3      status: 0 in a request; in a response [0] done, [1] error
 ====== ========================================================================
 
@@ -208,10 +214,10 @@ A node takes a request whose hop count is 0. It forwards every other frame,
 a request with its hop count less one, after a fixed delay of 5 ring cycles.
 A response, or a kind-0 frame, is forwarded unchanged. The node answers a
 request it takes with a response frame of the same address, once the register
-access is done. The response leaves only when the next four output cycles are
-free of forwarded bytes, so it never cuts into a frame. A request that
-arrives while this node's previous access is still open is dropped, with no
-response. The controller is expected to wait for each
+access is done. The response leaves in cycle x only if no byte arrived in
+cycles x-5 to x-2, forwarded or dropped, so it never cuts into a frame. A
+request that arrives while this node's previous access is still open is
+dropped, with no response. The controller is expected to wait for each
 response before it sends the next request to this node.
 
 Registers
@@ -246,9 +252,10 @@ Every register is cleared by the core reset. A refused access changes no
 register but ERROR.REFUSED, which only refused STAGGER and status commands
 and bad STATUS_CMD values set. Unused register bits read 0. An access that meets the core reset gets the
 error flag and sets nothing. STAGGER and the status registers can be read at
-any time. WINDOW_ACTIVE is X's ``cfg_busy``. CLAMPS counts clamped on-times,
-up to 64 a row. ERROR.TAG is set by every discarded beat, and ERROR.CLAMP by
-every clamp event.
+any time, and STATUS_ROW to STATUS_HI can be written at any time.
+WINDOW_ACTIVE is X's ``cfg_busy``. CLAMPS counts clamped on-times, up to 64 a
+row. ERROR.TAG is set by every discarded beat, and ERROR.CLAMP by every clamp
+event.
 
 Where requests meet
 -------------------
@@ -257,9 +264,12 @@ A reset ends, for the logic behind the ports, when its release has passed the
 synchronizer and the two registers after it. That is the 4th rising edge of
 ring_clk after ``ring_rst_n`` rises for the ring node, the 4th rising edge of
 core_clk after ``core_rst_n`` rises for the top's registers, and the 7th for
-the partitions. Frame bytes that arrive before the ring node's release are
-ignored, and a ring access that reaches the core registers before their
-release completes with the error flag.
+the partitions. The core registers take a ring access whose request reaches
+their synchronizer (edge C, Register write timing) at the 7th edge or later,
+or at the 6th when the synchronizer resolves late; an access with an earlier
+C completes with the error flag. The ring reset reaches the ring node at the
+third ring_clk edge after ``ring_rst_n`` falls, and frame bytes that arrive
+from then until the node's release are ignored.
 
 =================================================== =====================================================
 case                                                outcome
@@ -275,8 +285,8 @@ REFUSE_SPILL set or cleared in mid-traffic          the rows that X presents fro
                                                     holds. On ``blank_data`` the row of edge C+17 may
                                                     take either value. Software that needs whole tiles
                                                     refused changes the bit while IDLE is set
-ENABLE set while a tile waits                       the window starts 2 cycles after cfg_enable reaches
-                                                    X's port
+ENABLE set while a tile waits                       the window starts from edge C+6, or C+7 when late
+                                                    (Register write timing)
 read and write of one bank address in one cycle     never happens; a model that sees it stops the run
 read and write of one residual address in one cycle never happens; as above
 unexpected beat that is a tile start                the open tile is abandoned and the beat starts a tile
@@ -289,10 +299,14 @@ core reset during a status command                  its entry (for a fill, every
                                                     which, as a reset late in the command can find the
                                                     entry written. Software reads the entry again
 ring reset at any cycle of a ring access            the access is done at most once; its response is lost
-both resets together                                every register cleared; the handshake idle once both
-                                                    clocks run
-first cycle after the core reset ends               the core registers take ring accesses; raster_ready
-                                                    rises from the following cycle if ENABLE is set
+both resets together                                with ``core_rst_n`` rising 3 ring_clk cycles or more
+                                                    after ``ring_rst_n`` falls (the specification,
+                                                    Resets): every register cleared; the handshake idle
+                                                    once both clocks run
+first cycle after the core reset ends               the core registers take ring accesses whose C is the
+                                                    7th edge after ``core_rst_n`` rises or later (above);
+                                                    raster_ready rises from the following cycle if ENABLE
+                                                    is set
 first cycle after the ring reset ends               the ring node takes frames
 SNAPSHOT in the cycle a counter increments          the shadow holds the value before the increment
 ERROR bit set and cleared in one cycle              set wins

@@ -319,8 +319,11 @@ The engine is idle when all of the following hold:
   residual writes included.
 
 IDLE is asserted once these have held for 8 consecutive cycles, which covers
-the registered round trip between the top's registers and the partitions. A
-window can start in the cycles in which a cleared ENABLE is still on its way
+the registered round trip between the top's registers and the partitions.
+IDLE is cleared by the core reset and sets at the 12th rising edge of
+core_clk after core_rst_n rises, and, with ENABLE clear, at the 10th edge
+after a window's last row (a row is named by the edge that launches it, as
+in the interface specification, Register write timing). A window can start in the cycles in which a cleared ENABLE is still on its way
 to X. It is then seen as busy before IDLE can assert.
 
 * Clearing ENABLE lets the current window finish and starts no new one. With
@@ -451,7 +454,8 @@ Ring reset alone (ring_rst_n). It clears the ring node and the ring half of
 the handshake. The core keeps running. The core half returns to idle when it
 sees the request fall, and the ring half raises no new request until it sees
 the acknowledge low. An access that was in flight is done at most once. Its
-response is lost with the ring node's state.
+response is lost with the ring node's state. A status command that the core
+has started runs to its end, and the next access waits for it.
 
 The core half of the handshake has no reset of its own. A low request brings
 it back to idle within a few core cycles, from any state. Neither reset alone
@@ -469,6 +473,10 @@ ring_rst_n  8 ring_clk       synchronizer 2, two registers and one clearing edge
                              (5), and the acknowledge's return to zero (3 ring
                              cycles after the request falls)
 =========== ================ ===================================================
+
+Where both resets are asserted, core_rst_n rises no earlier than 3 ring_clk
+cycles (30 ns) after ring_rst_n falls, so that the ring node's reset takes
+effect before the core registers take requests.
 
 Modes and scan
 --------------

@@ -149,7 +149,7 @@ commands, and was seen to fail on a doctored RTL (``lane_busy``: the
 dropped-dose unit's busy held high; ``register 03 after power-up reads 00,
 expected 01``). Its reset sweep found that a status command met by a late
 core reset has written its entry while its response carries the error flag;
-the interface specification now states that outcome (Exceptions).
+the interface specification now states that outcome (Where requests meet).
 
 The top's hold cells
 --------------------
