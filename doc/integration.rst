@@ -250,10 +250,9 @@ Bring-up
 --------
 
 1. Assert ``core_rst_n`` for at least 16 core_clk cycles and ``ring_rst_n`` for
-   at least 8 ring_clk cycles, with both clocks running. Where both resets are
-   asserted, ``core_rst_n`` rises no earlier than 3 ring_clk cycles (30 ns)
-   after ``ring_rst_n`` falls, so that the ring node's reset takes effect
-   before the core registers take requests.
+   at least 8 ring_clk cycles, with both clocks running, and release
+   ``core_rst_n`` no earlier than 3 ring_clk cycles (30 ns) after
+   ``ring_rst_n`` falls (Resets).
 2. Fill the status RAM over the ring (STATUS_CMD 4 writes one entry to every
    beamlet), then write each defective beamlet's entry. Status RAM contents are
    undefined after power-up.

@@ -170,8 +170,7 @@ the register holds the written value          C+4       C+5               15 or 
 X presents rows with the new REFUSE_SPILL     C+4       C+5               15 or 16
 ``blank_data`` rows with the new REFUSE_SPILL C+17      C+18              28 or 29
 ``raster_ready`` follows the new ENABLE       C+6       C+7               17 or 18
-a waiting tile's window starts (ENABLE set)   C+6       C+7               17 or 18
-no window starts (ENABLE cleared)             C+6       C+7               17 or 18
+window starts follow the new ENABLE           C+6       C+7               17 or 18
 ============================================= ========= ================= ===============
 
 The last column counts core_clk edges after the ring edge of cycle t+3, at
@@ -187,7 +186,8 @@ value and rows of edge C+18 and after the new one. The row of edge C+17 takes
 the new value unless the synchronizer resolved late. A cleared ENABLE lowers
 ``raster_ready`` from edge C+6, or C+7 when late. A set ENABLE raises it at
 the same edge if the half of the corner turn that the next beat writes is
-free.
+free. From that edge too, a set ENABLE starts a waiting tile's window, and a
+cleared one starts none.
 
 Ring frames
 -----------
@@ -299,10 +299,9 @@ core reset during a status command                  its entry (for a fill, every
                                                     which, as a reset late in the command can find the
                                                     entry written. Software reads the entry again
 ring reset at any cycle of a ring access            the access is done at most once; its response is lost
-both resets together                                with ``core_rst_n`` rising 3 ring_clk cycles or more
-                                                    after ``ring_rst_n`` falls (the specification,
-                                                    Resets): every register cleared; the handshake idle
-                                                    once both clocks run
+both resets together                                in the specification's order (Resets): every
+                                                    register cleared; the handshake idle once both
+                                                    clocks run
 first cycle after the core reset ends               the core registers take ring accesses whose C is the
                                                     7th edge after ``core_rst_n`` rises or later (above);
                                                     raster_ready rises from the following cycle if ENABLE

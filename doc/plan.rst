@@ -323,8 +323,9 @@ the registered round trip between the top's registers and the partitions.
 IDLE is cleared by the core reset and sets at the 12th rising edge of
 core_clk after core_rst_n rises, and, with ENABLE clear, at the 10th edge
 after a window's last row (a row is named by the edge that launches it, as
-in the interface specification, Register write timing). A window can start in the cycles in which a cleared ENABLE is still on its way
-to X. It is then seen as busy before IDLE can assert.
+in the interface specification, Register write timing). A window can start
+in the cycles in which a cleared ENABLE is still on its way to X. It is then
+seen as busy before IDLE can assert.
 
 * Clearing ENABLE lets the current window finish and starts no new one. With
   ENABLE at 0 the raster input takes no beat.
