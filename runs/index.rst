@@ -83,3 +83,12 @@ run   level         stage     setup (ps)   TNS (ps)  hold    overflow  DRC   are
 17    dce_x_eco     sign-off  +30.2        0         +10.6             0     1,691
 17    dce_eco       sign-off  +43.3        0         +13.5             0     1,304         (OPEN: mutants 25 of 30, levels)
 ===== ============= ========= ============ ========= ======= ========= ===== ============= ============================================
+
+After run 17, with no layout run: the documents of resets, ring and register
+timing were brought to the RTL (commits eb62904 and 6b858b9, documents
+only), and sign-off's mutant check alone (``signoff run --only mutants``,
+sign-off 1.6d) was run again at commit eb62904 on dce and dce_eco, since
+their pending rows are tool: items. Both drew 25 of 30 caught (bar 26), with
+the same survivors and the same mutant set aside as in runs 16 and 17
+(``runs/excerpts/mutants-eb62904``). Release 2.1's figures stand as run 17
+gave them.
