@@ -6,11 +6,11 @@ checks_platform = $(FLOW_HOME)/platforms/asap7
 checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-crosstalk check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use checks-force
-.PHONY: check-accept-gate check-accept-gate-eco check-clock-gates check-ring-write check-idle-reset
+.PHONY: check-accept-gate check-accept-gate-eco check-clock-gates check-ring-write check-idle-reset check-ring-frames
 .SECONDEXPANSION:
 
 checks:
-	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate check-clock-gates check-ring-write check-idle-reset; do \
+	@status=0; for check in check-flat-timing check-clock-tree check-slvt check-scan-shift check-four-state check-clock-slew check-memory-use check-crosstalk check-accept-gate check-clock-gates check-ring-write check-idle-reset check-ring-frames; do \
 	  $(checks_make) $$check || status=1; done; exit $$status
 
 # LEVELS
@@ -368,6 +368,28 @@ check-idle-reset:
 	    echo "  pass  $$run"; else echo "  FAIL  $$run (exit $$sim, $$log) $$(grep -m1 'BENCH FAIL' $$log)"; fi; \
 	done; \
 	} | tee $(CHECKS)/idle-reset.rpt; ! grep -q FAIL $(CHECKS)/idle-reset.rpt && echo PASS | tee -a $(CHECKS)/idle-reset.rpt
+
+# RING FRAMES
+# The ring node through the chip's ports alone (tb/ring_frames_tb.sv), against
+# the interface specification, Ring frames and Latencies: requests to this node
+# among frames for other nodes, responses, kind-0 frames and frames cut short,
+# each checked at the ring output (forwarded frames, responses and the cycles
+# in which a response may leave). The check passes only when the simulator
+# exits 0 and the log ends in RING-FRAMES PASS with no RING-FRAMES FAIL.
+ring_frames_files = $(check_rtl) $(macro_models) tb/ring_frames_tb.sv
+
+.PHONY: check-ring-frames
+
+check-ring-frames:
+	@rm -rf $(CHECKS)/ring_frames $(CHECKS)/ring-frames.rpt && mkdir -p $(CHECKS)/ring_frames
+	@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate,ring_frames_tb,1,--timescale $(bench_timescale) +period_ns=$(bench_period),$(ring_frames_files)) \
+	  > $(CHECKS)/ring_frames/sim.log 2>&1 || status=$$?; \
+	{ echo "ring frames at the ports of the dce RTL against the interface specification"; \
+	  grep '^ring-frames:' $(CHECKS)/ring_frames/sim.log; grep -m 20 'RING-FRAMES FAIL' $(CHECKS)/ring_frames/sim.log; \
+	  echo "simulator exit status $$status"; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(CHECKS)/ring_frames/sim.log)" = "RING-FRAMES PASS" ] \
+	    && ! grep -q 'RING-FRAMES FAIL' $(CHECKS)/ring_frames/sim.log; then echo PASS; else echo FAIL; fi; \
+	} | tee $(CHECKS)/ring-frames.rpt; tail -1 $(CHECKS)/ring-frames.rpt | grep -qx PASS
 
 # CLOCK GATES
 # The clock gates' conditions on the RTL (tb/clock_gate_tb.sv), one run for

@@ -148,6 +148,12 @@ def main():
             os.symlink(os.path.abspath(os.path.join(checks, shared)), os.path.join(folder, shared))
     common = [f"TOOL_THREADS={arguments.threads}", f"BUILD={arguments.build}"]
 
+    # Netlists of the build are read only for the cases that doctor one, so
+    # that the cases on doctored RTL run before any layout
+    netlist_cases = ("slvt", "scan_cut", "scan_held", "gate_tied_synth", "gate_tied", "gate_removed",
+                     "gate_inverted", "eco_decode", "eco_wrong_w7", "reserve", "reserve_crosstalk")
+    netlists_needed = not arguments.only or any(name in netlist_cases for name in arguments.only)
+
     # DOCTORED CONSTRAINTS
     sdc = os.path.join(folder, "sdc")
     os.makedirs(sdc)
@@ -163,13 +169,14 @@ def main():
     doctored_sdc = common + [f"CHECKS_SDC_DIR={sdc}"]
 
     # DOCTORED NETLISTS
-    lane_netlist = os.path.join(arguments.build, "dce_lane", "final.v")
-    slvt = os.path.join(folder, "dce_lane_slvt.v")
-    doctor(lane_netlist, slvt, r"_ASAP7_75t_R\b", "_ASAP7_75t_SL")
-    cut = os.path.join(folder, "dce_lane_cut_chain.v")
-    doctor(lane_netlist, cut, r"(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SI\()[^)]*\)", r"\g<1>_cut_)", count=1)
-    held = os.path.join(folder, "dce_lane_held_flop.v")
-    doctor(lane_netlist, held, r"(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()[^)]*\)", r"\g<1>1'b0)", count=1)
+    if netlists_needed:
+        lane_netlist = os.path.join(arguments.build, "dce_lane", "final.v")
+        slvt = os.path.join(folder, "dce_lane_slvt.v")
+        doctor(lane_netlist, slvt, r"_ASAP7_75t_R\b", "_ASAP7_75t_SL")
+        cut = os.path.join(folder, "dce_lane_cut_chain.v")
+        doctor(lane_netlist, cut, r"(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SI\()[^)]*\)", r"\g<1>_cut_)", count=1)
+        held = os.path.join(folder, "dce_lane_held_flop.v")
+        doctor(lane_netlist, held, r"(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()[^)]*\)", r"\g<1>1'b0)", count=1)
 
     # DOCTORED RTL
     with open("designs/dce.json") as handle:
@@ -195,39 +202,44 @@ def main():
     busy_dropped = os.path.join(folder, "dce_lane_dropped_busy.sv")
     doctor("rtl/dce_lane_dropped.sv", busy_dropped, r"valid_c4 \|\| valid_c5 \|\| valid_c6", "valid_c4 || valid_c5 || 1'b1", count=1)
     busy_rtl = " ".join(busy_dropped if path == "rtl/dce_lane_dropped.sv" else path for path in files)
+    # A waiting response that leaves while a lone byte is still in the node
+    lone_byte_node = os.path.join(folder, "dce_ring_node_lone_byte.sv")
+    doctor("rtl/dce_ring_node.sv", lone_byte_node, r"line1_valid_q \|\| line2_valid_q", "line1_valid_q && line2_valid_q", count=1)
+    lone_byte_rtl = " ".join(lone_byte_node if path == "rtl/dce_ring_node.sv" else path for path in files)
 
     # DOCTORED LANE NETLISTS: THE ACCEPT GATE
-    # The structure in the synthesized and the routed netlist, base and ECO 1.
-    lane_synth = os.path.join(arguments.build, "dce_lane", "synth.v")
-    tied_synth = os.path.join(folder, "dce_lane_synth_gate_tied.v")
-    doctor(lane_synth, tied_synth, GATE_ON_ACCEPT, r"\g<1>1'b0)", count=1)
-    with open(lane_netlist) as handle:
-        tie = re.search(r"TIEHIx\w+ \S+\s*\(\s*\.H\(([^)]+)\)", handle.read())
-    if not tie:
-        raise SystemExit(f"{lane_netlist} has no tie-high cell to take")
-    tied = os.path.join(folder, "dce_lane_gate_tied.v")
-    doctor(lane_netlist, tied, GATE_ON_ACCEPT, lambda match: match.group(1) + tie.group(1).strip() + ")", count=1)
-    removed = os.path.join(folder, "dce_lane_gate_removed.v")
-    doctor(lane_netlist, removed, r"^\s*AND2\w+ \\g_position\[3\]\.u_phase2\.u_own_gate\._\d+_\s*\([^;]*\);\n", "", count=1)
-    with open(lane_netlist) as handle:
-        bare = re.search(GATE_ON_ACCEPT, handle.read())
-    if not bare:
-        raise SystemExit(f"{lane_netlist} has no gate cell on a bare accept net")
-    with open(lane_netlist) as handle:
-        accept_qn = register_qn(handle.read(), int(bare.group(2)), "accept_q")
-    inverted = os.path.join(folder, "dce_lane_gate_inverted.v")
-    doctor(lane_netlist, inverted, GATE_ON_ACCEPT, lambda match: match.group(1) + accept_qn + ")", count=1)
-    eco_good = os.path.join(folder, "dce_lane_synth_eco1.v")
-    eco_decode(lane_synth, eco_good)
-    eco_wrong = os.path.join(folder, "dce_lane_synth_eco1_wrong_w7.v")
-    eco_decode(lane_synth, eco_wrong, wrong_position=3)
-    gate = "accept-gate.rpt"
-    gate_eco = "accept-gate-eco.rpt"
-    # The setup reserve: 4 small inverters more on the enable of position 5, which
-    # leave it less than the reserve (the plain setup check still meets there).
-    slow = os.path.join(folder, "dce_lane_slow_enable.v")
-    slow_enable(lane_netlist, slow, 5, 4)
-    reserve = r"accept_enable\S*setup_wns_ps .*FAIL"
+    if netlists_needed:
+        # The structure in the synthesized and the routed netlist, base and ECO 1.
+        lane_synth = os.path.join(arguments.build, "dce_lane", "synth.v")
+        tied_synth = os.path.join(folder, "dce_lane_synth_gate_tied.v")
+        doctor(lane_synth, tied_synth, GATE_ON_ACCEPT, r"\g<1>1'b0)", count=1)
+        with open(lane_netlist) as handle:
+            tie = re.search(r"TIEHIx\w+ \S+\s*\(\s*\.H\(([^)]+)\)", handle.read())
+        if not tie:
+            raise SystemExit(f"{lane_netlist} has no tie-high cell to take")
+        tied = os.path.join(folder, "dce_lane_gate_tied.v")
+        doctor(lane_netlist, tied, GATE_ON_ACCEPT, lambda match: match.group(1) + tie.group(1).strip() + ")", count=1)
+        removed = os.path.join(folder, "dce_lane_gate_removed.v")
+        doctor(lane_netlist, removed, r"^\s*AND2\w+ \\g_position\[3\]\.u_phase2\.u_own_gate\._\d+_\s*\([^;]*\);\n", "", count=1)
+        with open(lane_netlist) as handle:
+            bare = re.search(GATE_ON_ACCEPT, handle.read())
+        if not bare:
+            raise SystemExit(f"{lane_netlist} has no gate cell on a bare accept net")
+        with open(lane_netlist) as handle:
+            accept_qn = register_qn(handle.read(), int(bare.group(2)), "accept_q")
+        inverted = os.path.join(folder, "dce_lane_gate_inverted.v")
+        doctor(lane_netlist, inverted, GATE_ON_ACCEPT, lambda match: match.group(1) + accept_qn + ")", count=1)
+        eco_good = os.path.join(folder, "dce_lane_synth_eco1.v")
+        eco_decode(lane_synth, eco_good)
+        eco_wrong = os.path.join(folder, "dce_lane_synth_eco1_wrong_w7.v")
+        eco_decode(lane_synth, eco_wrong, wrong_position=3)
+        gate = "accept-gate.rpt"
+        gate_eco = "accept-gate-eco.rpt"
+        # The setup reserve: 4 small inverters more on the enable of position 5, which
+        # leave it less than the reserve (the plain setup check still meets there).
+        slow = os.path.join(folder, "dce_lane_slow_enable.v")
+        slow_enable(lane_netlist, slow, 5, 4)
+        reserve = r"accept_enable\S*setup_wns_ps .*FAIL"
 
     negatives = [
         ("flat_timing", lambda: run("flat_timing", folder, arguments.makefile, "check-flat-timing", doctored_sdc)),
@@ -247,6 +259,8 @@ def main():
                                           (gates, r"FAIL  idle_wake .*u_bank\.u_clock_gate held back an edge in its partition's reset"))),
         ("lane_busy", lambda: run("lane_busy", folder, arguments.makefile, "check-idle-reset",
                                   common + [f"CHECKS_RTL={busy_rtl}"], ("idle-reset.rpt", r"FAIL  idle .*register 03"))),
+        ("ring_lone_byte", lambda: run("ring_lone_byte", folder, arguments.makefile, "check-ring-frames",
+                                       common + [f"CHECKS_RTL={lone_byte_rtl}"], ("ring-frames.rpt", r"response to the request at cycle \d+ leaves at cycle \d+ with a byte at ring_in"))),
         ("gate_tied_synth", lambda: run("gate_tied_synth", folder, arguments.makefile, "check-accept-gate",
                                         common + [f"CHECKS_SYNTH_dce_lane={tied_synth}"], (gate, r"is tied to 0"))),
         ("gate_tied", lambda: run("gate_tied", folder, arguments.makefile, "check-accept-gate",
