@@ -92,3 +92,14 @@ their pending rows are tool: items. Both drew 25 of 30 caught (bar 26), with
 the same survivors and the same mutant set aside as in runs 16 and 17
 (``runs/excerpts/mutants-eb62904``). Release 2.1's figures stand as run 17
 gave them.
+
+Commit 71796d8, with no layout run and no RTL change, adds the ring frames
+bench (``make check-ring-frames``), which CI runs and ``make checks``
+includes. At that commit it passes on the RTL in 1 s (198 responses, 656
+frames forwarded, 344 frames cut short, 7401 ring cycles checked) and on
+seeds 2 to 7 run by hand. On a doctored copy of the ring node whose
+waiting response may leave while a lone byte is still in the node
+(``scripts/negative_checks.py``, case ``ring_lone_byte``) it fails with 12
+responses that left with a byte in their window: 3 in the sweep of a lone
+byte, 4 in the sweep of two lone bytes and 5 in the random phase
+(``runs/excerpts/ring-frames-71796d8``).
