@@ -148,11 +148,11 @@ def main():
             os.symlink(os.path.abspath(os.path.join(checks, shared)), os.path.join(folder, shared))
     common = [f"TOOL_THREADS={arguments.threads}", f"BUILD={arguments.build}"]
 
-    # Netlists of the build are read only for the cases that doctor one, so
-    # that the cases on doctored RTL run before any layout
-    netlist_cases = ("slvt", "scan_cut", "scan_held", "gate_tied_synth", "gate_tied", "gate_removed",
-                     "gate_inverted", "eco_decode", "eco_wrong_w7", "reserve", "reserve_crosstalk")
-    netlists_needed = not arguments.only or any(name in netlist_cases for name in arguments.only)
+    # The build's netlists are doctored unless only cases on doctored RTL run,
+    # so that those run before any layout
+    rtl_cases = ("four_state", "first_read", "lane_parity", "gate_status", "gate_memory_reset", "lane_busy",
+                 "ring_lone_byte")
+    netlists_needed = not arguments.only or any(name not in rtl_cases for name in arguments.only)
 
     # DOCTORED CONSTRAINTS
     sdc = os.path.join(folder, "sdc")
@@ -233,13 +233,14 @@ def main():
         eco_decode(lane_synth, eco_good)
         eco_wrong = os.path.join(folder, "dce_lane_synth_eco1_wrong_w7.v")
         eco_decode(lane_synth, eco_wrong, wrong_position=3)
-        gate = "accept-gate.rpt"
-        gate_eco = "accept-gate-eco.rpt"
         # The setup reserve: 4 small inverters more on the enable of position 5, which
         # leave it less than the reserve (the plain setup check still meets there).
         slow = os.path.join(folder, "dce_lane_slow_enable.v")
         slow_enable(lane_netlist, slow, 5, 4)
-        reserve = r"accept_enable\S*setup_wns_ps .*FAIL"
+
+    gate = "accept-gate.rpt"
+    gate_eco = "accept-gate-eco.rpt"
+    reserve = r"accept_enable\S*setup_wns_ps .*FAIL"
 
     negatives = [
         ("flat_timing", lambda: run("flat_timing", folder, arguments.makefile, "check-flat-timing", doctored_sdc)),
